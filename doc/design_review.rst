@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed twice by working concrete cases through it. Rows 1
+to 8 come from the first review and rows 9 to 13 from the second, and every
+fix is part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With every input registered at the pins, a word presented at a
+       handshake edge is sent twice or lost after back-pressure, and an AHB
+       read returns stale data or IDLE gets a wait state.
+     - high
+     - Only the modulator bus is registered at the pins.
+       ``m_axis_tready`` drives the load enable of the registered output
+       stage (two-entry skid buffer), and the AHB address phase is decoded
+       into registered ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata``.
+       5.2 ns and 4.7 ns are left for that logic.
+     - ``test=backpressure``, ``test=ahb``
+   * - 2
+     - A two-flop ``reset_sync`` on each reset keeps the slave in reset for
+       a write in the first cycle after ``hresetn``, which then completes
+       with OKAY and is lost. A ``mod_frame`` in the first cycle after
+       ``rst_mod_n`` is dropped the same way.
+     - high
+     - Each reset is released by its source on its own clock, used directly
+       in its domain and timed there (recovery, removal). Only copies into
+       the other domain pass a ``reset_sync``.
+     - ``test=reset_h``, ``test=reset_mod``, ``test=frame``, recovery and
+       removal in sign-off timing at both corners
+   * - 3
+     - A clock mux switched by ``scan_en`` gives a capture no pulse when
+       ``scan_clk`` is held low, or two slow edges before the fast ones when
+       it runs, and swallows shift pulses on the way back.
+     - high
+     - ``test_mode`` (static) selects the clock. In test mode the clock is
+       ``scan_clk`` ORed with the functional clock through a gate that
+       opens for exactly two functional cycles after ``scan_en`` falls.
+       ``scan_clk`` is held low from the last shift edge.
+     - ``scripts/occ_pulse`` on the RTL, and on the final netlist of the
+       ``make signoff`` run
+   * - 4
+     - ``rst_mod_n`` alone returns the clk_mod copy of CAL_EN to 0 while CTRL
+       still reads 1, and ``hresetn`` just after a DELAY write can leave a
+       mix of old and reset bits on the clk_mod side.
+     - medium
+     - ``cfg_sync`` sends every setting, and ``stat_sync`` refreshes the
+       snapshot, when either domain leaves reset. The clk_mod side takes no
+       setting while the synchronised ``hresetn`` is asserted.
+     - ``test=reset_mod``, ``test=reset_h``, ``test=settings``
+   * - 5
+     - 1 ns for the 2 mm ``scan_clk`` route on top of a 2.7 ns clk_mod tree
+       gives 3.6 ns against 3.5 ns. In shift mode the clk_mod and hclk trees
+       differ by about 1 ns against the 0.8 ns allowed, and the FIFO pointer
+       paths see it as hold.
+     - high
+     - A budget for each leg (0.2, 0.45 and 2.0 ns for clk_mod, 0.8 ns for
+       the ``scan_clk`` route on Metal5 with a non-default rule), and the
+       hclk tree matched to the clk_mod tree within 0.3 ns.
+     - ``scripts/clock_report.tcl`` after clock tree synthesis, every mode,
+       both corners
+   * - 6
+     - The open-loop update ``Round((raw - state)/32)`` sees the corrected
+       output, so it settles at G/(1+G) of the error. With G = 0.7, 59% of
+       a 0.4% element error remains.
+     - high
+     - The update is an integrator of the raw estimate (step 1/32, see
+       row 10).
+     - ``test=calibration``, the model's closed-loop bound in Calibration
+       and filter arithmetic
+   * - 7
+     - Correlation over energy is in output LSB per unit of use count, not
+       in element units, so the first window moves a coefficient by about
+       10 times its error.
+     - medium
+     - A fixed shift, derived from the output scale and the share of the
+       filter response in the aligned interval, puts the gain of one window
+       between 0.4 and 1.0.
+     - the model's gain check in Calibration and filter arithmetic,
+       ``test=calibration``
+   * - 8
+     - The unit estimates add up to 34,900 cells, not 33,000, so no legal
+       ``HB2_TAPS`` reaches 32,000, and a tie cell for every tied macro pin
+       adds about 1,700 cells.
+     - medium
+     - The sum is corrected. The first synthesis counts by unit and sets
+       ``HB2_TAPS``, and tied pins share tie cells within a fanout of 8. If
+       the count stays off, the planned size is corrected and recorded, and
+       no function is cut.
+     - first synthesis, cell count by unit and the chosen ``HB2_TAPS`` in
+       ``runs/``
+   * - 9
+     - The modulator bus is source-synchronous but was budgeted from the
+       mean register clock. With about 2.65 ns of insertion, the pin
+       registers can capture a mix of two vectors.
+     - high
+     - The SDC also times ``mod_*`` from the ``clk_mod`` pin with propagated
+       insertion at both corners, and hold repair adds delay on the bus
+       inputs.
+     - sign-off timing in func and capture, both corners
+   * - 10
+     - A full-size first calibration step loads signal noise into the
+       coefficients.
+     - medium
+     - The 1/32 step is used in every window, the first after enable
+       included.
+     - ``test=calibration`` (disable and re-enable after convergence), the
+       model's noise study in Calibration and filter arithmetic
+   * - 11
+     - A reset of the clk_mod domain alone can send a stale or torn AXI
+       word.
+     - high
+     - The remote reset is synchronised at assertion and release,
+       stretched and used as a synchronous flush. The pointer synchronisers
+       are one stage longer than the flush.
+     - ``test=reset_mod``
+   * - 12
+     - A repeated ``mod_frame`` has no defined effect.
+     - medium
+     - Only the first strobe after reset counts, and nothing is written
+       before it.
+     - ``test=frame``
+   * - 13
+     - Both clock controllers pulse at once, so the crossings between the
+       domains capture unpredictably.
+     - high
+     - ``u_occ_h`` starts only after the synchronised done of
+       ``u_occ_mod``, and the capture protocol gives the order.
+     - ``scripts/occ_pulse``
+
+Rows 3, 5 and 8 are covered by later runs: the final-netlist run of
+``scripts/occ_pulse`` in ``make signoff``, ``scripts/clock_report.tcl``
+after clock tree synthesis, and the first synthesis recorded in ``runs/``.
+They stay open until those runs pass.

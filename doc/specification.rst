@@ -1,0 +1,656 @@
+Lugworm-DEC specification
+=========================
+
+Lugworm-DEC is the element-mismatch calibration and decimation back end of a
+1.07 GS/s multibit sigma-delta ADC. It takes the select lines of the
+modulator's 16 unit DAC elements, eight samples in every clk_mod cycle,
+corrects each sample with one coefficient per element, decimates by 16 and
+sends one 16-bit sample every two cycles (66.67 MS/s) to the fabric as a
+64-bit AXI4-Stream. A background loop correlates the use of each element
+with the output and updates the coefficients. A 32-bit AHB-Lite slave on the
+fabric clock carries the settings, the status and the coefficient readback.
+The block is built flat (top module ``lugworm_dec``) in IHP SG13G2 with
+OpenROAD-flow-scripts, and the receiver SoC carries two copies, one for each
+of the I and Q converters.
+
+What is seen at the ports and registers is specified in Interface. The
+filter and estimator arithmetic, with every width and bound, is in
+Calibration and filter arithmetic.
+
+
+Data flow
+---------
+
+The select vector is registered at the pins and fans out to eight correction
+trees, one per phase. Each tree subtracts the sum of the selected elements'
+12-bit coefficients from the element count of its phase. The CIC stage turns
+the eight corrected samples of a cycle into two, the first halfband into one,
+and the second halfband into one every two cycles. ``out_pack`` rounds and
+saturates each sample to 16 bits and packs four samples into a 64-bit word,
+which the asynchronous FIFO carries into the hclk domain for ``axis_out``.
+
+::
+
+   mod_sel, mod_frame
+          |
+     mod_capture -----------------------> dly_line (dly0 to dly3)
+          |                                   |
+     corr_tree x8 <----- coef_bcast      use_count
+          |                  ^                |
+     cic_dec4                |           correlator <---> bank
+          |                  |                ^            ^
+     hb1_dec2                +----------------|--------- estimator
+          |                                   |
+     hb2_dec2                                 |
+          |                                   |
+     out_pack --------------------------------+ (o[m])
+          |
+     async_fifo (fifo0, fifo1)
+          |
+     axis_out ---> m_axis_*
+
+     ahb_* <---> ahb_regs <---> cfg_sync, stat_sync <---> clk_mod units
+
+The calibration loop runs alongside. The delay line stores the raw select
+vector of every cycle and returns it after a delay set by DELAY (1 to 255),
+aligned with the output sample that it produced. For one output
+sample in 64, ``use_count`` forms each element's mean-removed use count over
+the aligned interval, and the correlator accumulates the product with the
+output sample (correlation) and the count's square (energy) in one half of
+the double-banked 64x64 macro. At the end of a window of 2^k correlation
+samples the banks swap, the estimator updates the 16 coefficients from the
+finished bank, and ``coef_bcast`` loads them into every tree's shadow set
+and commits them so that all eight trees switch in the same cycle.
+
+The estimator follows "Theory-Driven Fixed-Point Arithmetic Design and
+Verification" (sections 2, 4 and 7) with exact integer sums, shifts instead
+of division and rounding ties away from zero. Because the correlator sees
+the corrected output, the update is an integrator with a step of 1/32 in
+every window, the first after enable included.
+
+
+Units and size
+--------------
+
+The cell counts below are estimates. The first synthesis counts the cells by
+unit and is recorded in ``runs/``. ``HB2_TAPS`` (4q+3 taps, 47 to 79 accepted,
+63 planned) is then set within its range to come nearest the planned 32,000
+cells. HB2 scales at about 120 cells a tap, so 47 taps give about 33,000. If
+the count is still off, the planned size is corrected and recorded, and no
+function is cut and no logic added. Tied macro pins (BIST, ``*_DLY``, unused
+masks) share tie cells within a fanout of 8, and tie cells and buffers are
+counted apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Unit (instance)
+     - Function
+     - Cells (estimate)
+   * - ``mod_capture`` (``u_capture``)
+     - registers ``mod_sel`` and ``mod_frame`` at the pins, sample tag and lock
+     - 400
+   * - ``corr_tree`` x8 (``g_tree[p].u_tree``)
+     - correction of phase p, active coefficient set and a shadow set
+     - 8 x 1,600
+   * - ``coef_bcast`` (``u_bcast``)
+     - serial load of the shadow sets, commit through equal-depth pipelines
+     - 300
+   * - ``cic_dec4`` (``u_cic``)
+     - CIC, order 4, decimation 4, 8 samples in and 2 out per cycle
+     - 2,500
+   * - ``hb1_dec2`` (``u_hb1``)
+     - halfband, 19 taps, decimation 2
+     - 2,500
+   * - ``hb2_dec2`` (``u_hb2``)
+     - halfband, ``HB2_TAPS`` taps, decimation 2, multiplierless constants
+     - 7,500 at 63 taps
+   * - ``out_pack`` (``u_pack``)
+     - rounding, saturation to 16 bits, four samples per word
+     - 400
+   * - ``dly_line`` (``u_dly``)
+     - raw select vectors delayed by 1 to 255 cycles in four 256x32 macros
+     - 400
+   * - ``use_count`` (``u_use_count``)
+     - mean-removed use counts of one output interval in 64
+     - 600
+   * - ``correlator`` (``u_correlator``)
+     - read-modify-write accumulation in the bank macro
+     - 1,500
+   * - ``estimator`` (in ``u_correlator``)
+     - coefficient update once per window
+     - 3,000
+   * - ``async_fifo`` (``u_fifo``)
+     - 256 words of 64 bits in two 256x32 macros, Gray pointers
+     - 600
+   * - ``axis_out`` (``u_axis``)
+     - AXI4-Stream master, registered outputs, two-entry skid buffer
+     - 300
+   * - ``ahb_regs`` (``u_regs``)
+     - AHB-Lite slave and register file
+     - 1,500
+   * - ``cfg_sync``, ``stat_sync``
+     - handshake crossings for settings and status
+     - 500
+   * - ``occ`` x2 (``u_occ_mod``, ``u_occ_h``)
+     - on-chip clock controllers
+     - 100
+   * - total at 63 taps
+     -
+     - 34,900
+
+The design holds seven macros. Their sizes are those of the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 24 20
+
+   * - Macro
+     - Cell
+     - Size (um)
+     - Use
+   * - ``dly0`` to ``dly3``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - delay line, two phases each
+   * - ``fifo0``, ``fifo1``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - FIFO, port A on clk_mod, port B on hclk
+   * - ``bank``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - correlation and energy banks
+
+Each macro's read data goes straight into a register placed at its pins,
+because the macros' clock-to-output is 5.25 ns at the slow corner. The
+``*_DLY`` pins are tied to 1 and the BIST pins to their inactive values in
+the wrappers.
+
+
+Throughput and latency
+----------------------
+
+The block writes one 64-bit word every 8 clk_mod cycles, which is 500
+samples per 1,000 clk_mod cycles (66.67 MS/s) and 16.67 M words/s. At
+100 MHz the AXI4-Stream needs one handshake in 6 hclk cycles on average.
+The FIFO's 256 words cover 2,048 clk_mod cycles (15.4 us) of
+``m_axis_tready`` held low before a word is dropped.
+
+The latency runs from the clk_mod edge that captures an impulse at the pins
+to the clk_mod edge that writes the FIFO word holding the centre sample of
+the chain's impulse response. It must not exceed 72 cycles, filter group
+delay included, because the history depth and the receiver's gain loop
+assume it. The register counts below are first estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Stage
+     - Group delay (cycles)
+     - Registers (cycles, estimate)
+   * - capture, correction
+     - 0
+     - 4
+   * - CIC (13 taps at 8 samples a cycle)
+     - 0.75
+     - 2
+   * - HB1 (19 taps at 2 samples a cycle)
+     - 4.5
+     - 3
+   * - HB2 (63 taps at 1 sample a cycle, 79 taps: 39)
+     - 31
+     - 4
+   * - rounding, packing (fourth sample of a word), FIFO write
+     - 0
+     - 8
+   * - total at 63 taps (79 taps)
+     - 36.25 (44.25)
+     - 21, so 57 (65) of 72
+
+Three extra wire stages at 79 taps would give about 68 cycles, so the margin
+is small at the long end of the range. The testbench measures the impulse at
+``m_axis_tdata`` and prints ``FIGURE latency_cycles`` in clk_mod cycles. That
+figure also contains the FIFO crossing and the output stage (about 10
+clk_mod cycles, estimate), so it bounds the latency from above. At 63 taps it
+comes to about 67 cycles (estimate). A longer HB2 must keep this measured
+figure within 72 cycles as well.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 12 22 30
+
+   * - Clock
+     - Source, edge
+     - Period
+     - Setup / hold uncertainty
+     - Tree limits
+   * - ``clk_mod``
+     - modulator, south, with the bus
+     - 7.5 ns
+     - 225 / 50 ps
+     - insertion at most 2.7 ns including the OCC, skew 0.6 ns
+   * - ``hclk``
+     - fabric, north
+     - 10 ns
+     - 300 / 50 ps
+     - insertion at most 2.7 ns including the OCC, skew 0.6 ns
+   * - ``scan_clk``
+     - test pad, west
+     - 40 ns
+     - 1.2 ns / 50 ps
+     - insertion at most 3.5 ns, skew 0.6 ns per domain
+
+The three clocks are asynchronous to each other. clk_mod is the sampling
+clock divided by eight, and the bus is timed against it at the boundary.
+
+Each domain has its own active-low reset, asserted asynchronously and
+released synchronously with that domain's clock by its source. The SoC's
+reset controller releases ``rst_mod_n`` on a clk_mod edge, and ``hresetn``
+follows the AMBA convention on hclk. Every clk_mod register uses
+``rst_mod_n`` directly, and every hclk register uses ``hresetn``. Both resets
+are timed as inputs in their own domain (recovery and removal), so that a
+transfer in the first cycle after release is accepted. Only a copy that
+enters the other domain passes a ``reset_sync``. In test mode the
+``reset_sync`` outputs follow the raw reset, so the resets are controlled
+from the pins.
+
+``test_mode`` is static in every mode. The clock controller at the root of
+each domain passes the functional clock when ``test_mode`` is 0. When it is
+1, the domain clock is ``scan_clk`` ORed with the functional clock through a
+clock gate. The gate opens for exactly two functional cycles after the
+controller's own two-flop synchroniser, clocked by the free-running
+functional clock, sees ``scan_en`` fall, and it is closed while ``scan_en``
+is high. ``u_occ_h`` starts its two pulses only after the done of
+``u_occ_mod`` has passed a two-flop synchroniser on hclk, so the clk_mod
+domain captures first and the crossings between the domains see a fixed
+order. The capture protocol holds ``scan_clk`` low from the last shift edge
+until ``scan_en`` rises again, so a capture gets two functional pulses and
+no slow one. The controllers' registers are not on a scan chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 33 33
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clock at the clk_mod registers
+     - Clock at the hclk registers
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_mod``
+     - ``hclk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk``
+     - ``scan_clk``
+   * - ``capture``
+     - 1
+     - 0
+     - two ``clk_mod`` pulses after ``scan_en`` falls
+     - two ``hclk`` pulses after the clk_mod pulses
+
+Scan is inserted after synthesis. The 16 chains (``scan_in[15:0]``,
+``scan_out[15:0]``) each lie within one domain, are balanced by flop count
+and are stitched by placement. The RTL declares the scan ports and ties
+``scan_out`` low, so the RTL and the layout have the same ports.
+
+Every path between the domains passes one of the crossings below. Instead
+of being cut, each crossing path is bounded by the period of its launching
+clock (7.5 ns from clk_mod, 10 ns from hclk, clock latency ignored), so that
+a Gray pointer never skews by more than one count. Hold is not checked
+across the domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Crossing
+     - Direction
+     - Method
+   * - ``cfg_sync``
+     - hclk to clk_mod
+     - handshake, CAL_EN, DELAY and WINDOW sent together
+   * - ``stat_sync``
+     - clk_mod to hclk
+     - handshake, status and coefficient snapshot
+   * - ``async_fifo`` pointers
+     - both ways
+     - Gray code, three-flop synchronisers
+   * - ``async_fifo`` flush
+     - both ways
+     - remote reset through ``reset_sync`` (two flops) at assertion and
+       release, stretched, used as a synchronous flush
+   * - ``u_occ_done_sync``
+     - clk_mod to hclk
+     - two flops on the free-running hclk
+   * - ``scan_en`` into each OCC
+     - asynchronous
+     - two flops on the free-running functional clock
+
+The pointer synchronisers are one stage longer than the flush, so that a
+side always empties before it sees the other side's pointers return to zero.
+
+
+Floorplan
+---------
+
+The core is a 6:1 strip between the modulator to the south and the fabric to
+the north. Its area is the cell area plus the macro area at 52% starting
+utilization. The macro area is 6 x 702.83 x 136.97 + 784.48 x 64.36 =
+628,100 um2. With about 750,000 um2 of cells (34,900 cells with 7,500 scan
+flops, estimate) the core is (750,000 + 628,100) / 0.52 = 2,650,000 um2, so
+3,988 x 665 um (about 3,990 x 665 um). These sizes are first estimates, and
+the outline is fixed from the first synthesis at RTL freeze.
+
+The macros lie flush with the long edges with their signal pins facing the
+logic. The kit's macros have every signal pin on the edge at y = 0, so the
+north row is placed R0 (pins face south) and the south row MX (pins face
+north). The logic then forms one band 665 - 2 x 136.97 = 391 um high
+(103 rows of 3.78 um) along the whole length, and no signal has to cross a
+macro. Channels between abutting macros are 40 um. The x positions below
+are estimates from the first outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Row
+     - Content, west to east
+     - x (um, estimate)
+   * - north, R0
+     - ``bank``
+     - 0 to 784
+   * -
+     - ``fifo0``
+     - 1,151 to 1,854
+   * -
+     - north pin gap (AXI4-Stream, ``hclk``, ``hresetn``, AHB-Lite)
+     - 1,854 to 2,134
+   * -
+     - ``fifo1``
+     - 2,134 to 2,837
+   * -
+     - free (logic)
+     - 2,837 to 3,988
+   * - logic band
+     - delay-line ports of phases 0 to 3, ``use_count``, ``correlator``,
+       ``estimator``, ``coef_bcast`` source in the west. ``mod_capture``,
+       the eight trees (phase 0 west to 7 east), CIC, HB1 and
+       ``u_occ_mod`` in the centre, with the hclk logic and ``u_occ_h``
+       north of them. HB2, ``out_pack``, the FIFO write and the delay-line
+       ports of phases 4 to 7 in the east.
+     - 0 to 3,988
+   * - south, MX
+     - ``dly0``, ``dly1`` (phases 0 to 3)
+     - 0 to 1,446
+   * -
+     - south pin gap (modulator bus)
+     - 1,446 to 2,542
+   * -
+     - ``dly2``, ``dly3`` (phases 4 to 7)
+     - 2,542 to 3,988
+
+The south pin gap is 3,988 - 2 x (2 x 702.83 + 40) = 1,096 um wide. It
+holds 131 pins at a pitch of about 8.4 um. The north gap is about 280 um
+wide and holds 154 pins at about 1.8 um, still more than three Metal4
+tracks. The FIFO macros sit either side of it, because both their ports
+face the centre of the band where the clk_mod write logic and the hclk read
+logic meet.
+
+The macros block Metal1 to Metal4. East-west wires can cross them on Metal5,
+and the coefficient broadcast runs east-west inside the band.
+
+
+Pin placement
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Pins
+   * - south
+     - modulator bus, clock and reset in the south pin gap, in the order
+       below
+   * - north
+     - in the north pin gap, west to east: ``m_axis_*``, then ``hclk`` and
+       ``hresetn`` in the middle next to ``u_occ_h``, then ``ahb_*``
+   * - west
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
+       ``scan_out[15:0]`` between the two macro rows (y 137 to 600 um)
+   * - east
+     - none
+
+The modulator's pin order, west to east, follows the bit order of the bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Position
+     - Pin
+   * - 1 to 64
+     - ``mod_sel[0]`` to ``mod_sel[63]`` (phases 0 to 3, bit 16p+e)
+   * - 65
+     - ``clk_mod``
+   * - 66
+     - ``mod_frame``
+   * - 67
+     - ``rst_mod_n``
+   * - 68 to 131
+     - ``mod_sel[64]`` to ``mod_sel[127]`` (phases 4 to 7, bit 16p+e)
+
+The flow's pin-placement script places the pins in this order, and
+``scripts/check_floorplan.tcl`` checks it.
+
+
+Power grid
+----------
+
+The grid has three layers:
+
+* Metal1 rails along the standard-cell rows.
+* Metal5 horizontal straps over the whole core. Over the macros they cross
+  every Metal4 supply pin, so the macros need no ring. On a 256x32 macro the
+  ``VDD!`` pins cover the 47.0 um next to the pin edge and the
+  ``VDDARRAY!`` pins the 83.6 um beyond it. On the bank macro the two bands
+  are 38.8 um and 18.9 um. At least one VDD strap must cross each band, and
+  the ``VSS!`` pins run the full height.
+* TopMetal1 vertical straps, which are the block's supply pins.
+
+TopMetal2 is left to the SoC. Signals route on Metal2 to Metal5, and Metal1
+carries the rails and the cells' own wiring.
+
+The static IR drop must stay within 2% of the supply on each rail (24 mV at
+1.2 V), because the supply is shared with the modulator. Note that in the
+SoC's hierarchy the drops of the levels add, so the 2% is shared between
+the SoC's grid and the block's own.
+
+
+Clock tree budget
+-----------------
+
+Each tree must reach both ends of the strip from one controller within the
+insertion limit. The clk_mod tree is an east-west trunk from ``u_occ_mod`` at
+the centre, with taps along the band, and the centre taps are padded to the
+latency of the end taps. The insertion limits are met by a budget for each
+leg at the slow corner with derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Leg
+     - Budget
+   * - ``clk_mod`` port to ``u_occ_mod`` input
+     - 0.2 ns
+   * - ``u_occ_mod`` (mux, gate, OR)
+     - 0.45 ns
+   * - ``u_occ_mod`` output to the farthest register, centre taps padded
+       (about 2 mm)
+     - 2.0 ns
+   * - clk_mod total (limit 2.7 ns)
+     - 2.65 ns
+   * - ``hclk`` port to ``u_occ_h`` input, ``u_occ_h``, tree
+     - matched to clk_mod
+   * - hclk total (limit 2.7 ns), within 0.3 ns of the clk_mod tree
+     - 2.35 to 2.65 ns
+   * - ``scan_clk`` west port to each controller (about 2 mm, Metal5,
+       non-default rule, strong buffers)
+     - 0.8 ns
+   * - scan_clk total through either controller (limit 3.5 ns)
+     - 3.25 ns
+
+The hclk tree is compact, but it is padded to match the clk_mod tree. In
+shift mode both trees carry ``scan_clk``, and the first and last registers
+of all chains must then lie within 0.8 ns (2% of 40 ns) of their mean
+arrival.
+
+
+Timing budget
+-------------
+
+At the slow corner (1.08 V, 125 C) a clk_mod path has 7.5 ns. Taking off
+0.225 ns of uncertainty, 0.375 ns of 5% derate, about 0.5 ns of flop
+overhead and 0.18 ns for the scan mux leaves about 6.2 ns of logic and wire.
+The same sum for hclk leaves about 8.5 ns. A buffered wire across half the
+strip (2 mm) takes about 1 ns, so any bus longer than about 1 mm gets a
+register stage. The trees, CIC and halfband adders are pipelined for about
+5 ns at placement, which leaves about 1.2 ns for the clock tree and
+routing. A macro read leaves 7.5 - 5.25 - 0.225 - 0.26 (derate) - 0.18 =
+1.6 ns, and about 1.2 ns after the setup of a register at its pins. These
+figures are estimates. Hold is checked at the fast corner as well.
+
+The port budgets count from the mean clock arrival at the registers.
+Minimum delays that the budgets do not give are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Budget
+     - Left inside the block
+   * - ``mod_sel``, ``mod_frame``
+     - input 3.0 ns max, 0.4 ns min
+     - 7.5 - 3.0 - 0.225 = 4.3 ns to the register at the pins
+   * - ``rst_mod_n``
+     - as ``mod_sel`` (recovery, removal)
+     - 4.3 ns for the reset tree
+   * - ``m_axis_tdata``, ``m_axis_tvalid``
+     - output 4.5 ns
+     - 10 - 4.5 - 0.3 = 5.2 ns from the output register
+   * - ``m_axis_tready``
+     - input 4.5 ns
+     - 5.2 ns for the load enable of the output stage
+   * - ``ahb_*`` inputs
+     - input 5.0 ns
+     - 10 - 5.0 - 0.3 = 4.7 ns for the address-phase decode
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - output 5.0 ns
+     - 4.7 ns from the output registers
+   * - ``hresetn``
+     - as ``ahb_*`` (recovery, removal)
+     - 4.7 ns for the reset tree
+   * - ``scan_in``, ``scan_en``
+     - input 10.0 ns (shift)
+     - 40 - 10 - 1.2 = 28.8 ns
+   * - ``scan_out``
+     - output 10.0 ns (shift)
+     - 28.8 ns
+   * - ``test_mode``
+     - static
+     - set as a constant in each mode
+
+Only the modulator bus is registered at the pins. On the AXI4-Stream and
+AHB-Lite ports the outputs come from registers, and the handshake inputs
+pass through the load-enable or decode logic of those registers.
+
+The modulator bus is source-synchronous with clk_mod, so it is also timed
+against the ``clk_mod`` pin with the propagated insertion, in func and
+capture at both corners. The registers at the pins see their clock about
+2.65 ns (budget) after the pin, while the next vector can arrive 0.4 ns
+after the pin. Without added delay, these registers would capture part of
+the next vector. Hold repair therefore adds about 2.65 - 0.4 + 0.05 = 2.3 ns
+(estimate, slow corner, plus the register's hold time) on the bus inputs
+where needed, at both corners. Setup from the pin then has
+7.5 + 2.65 - 0.225 - 3.0 - 2.3 = 4.6 ns left, and the check from the mean
+arrival has 4.3 - 2.3 = 2.0 ns left for the wire, the scan mux and setup.
+``rst_mod_n`` is released by a source on the same clock and is timed the
+same way.
+
+
+Verification
+------------
+
+A Python model in ``model/`` is bit-exact to Calibration and filter
+arithmetic and generates the testbench's vectors in ``tests/cases/``. The
+self-checking testbench is written from this specification and Interface,
+not from the RTL. It runs once for each test below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it checks
+   * - ``test=workload``
+     - sustained traffic with exact comparison to the model, prints
+       ``FIGURE samples_per_1000_cycles`` (at least 500) and
+       ``FIGURE latency_cycles`` (at most 72), activity for power
+   * - ``test=calibration``
+     - convergence from known element errors, then disable and re-enable
+       after convergence
+   * - ``test=reset_mod``
+     - ``rst_mod_n`` alone in mid-traffic, a ``mod_frame`` in the first
+       cycle after release, no stale or torn word
+   * - ``test=reset_h``
+     - ``hresetn`` alone in mid-traffic, an AHB write and read in the first
+       cycle after release
+   * - ``test=backpressure``
+     - random ``m_axis_tready``, FIFO full, drops counted, no word lost or
+       repeated otherwise
+   * - ``test=ahb``
+     - every register, reset values, wait states, IDLE, BUSY and every
+       ERROR case, write then read of one register
+   * - ``test=settings``
+     - clamping, settings written while the previous one is in transfer,
+       their effect on delay, window and calibration
+   * - ``test=frame``
+     - nothing written before lock, repeated ``mod_frame`` ignored
+
+The project's own scripts cover what the testbench does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - What it checks
+   * - ``scripts/occ_pulse``
+     - two functional pulses per capture in each domain and none in shift,
+       clk_mod before hclk, on the RTL and on the final netlist
+   * - ``scripts/scan_shift``
+     - a pattern shifted through every chain of the scan-inserted netlist
+   * - ``scripts/four_state``
+     - four-state Icarus simulation, no control output unknown after reset
+   * - ``scripts/clock_report.tcl``
+     - insertion and skew per leg, every mode, both corners, after clock
+       tree synthesis
+   * - ``scripts/check_floorplan.tcl``
+     - utilization, keep-outs, pin sides and order, macro orientation,
+       chains, routing layers
+
+The installed ``signoff`` command, configured in ``signoff/``, is the
+project's sign-off.
