@@ -1,0 +1,15 @@
+// Clock gate
+
+module clock_gate (
+    input  wire clk,
+    input  wire enable,
+    output wire gated_clk
+);
+
+    sg13g2_lgcp_1 u_cell (
+        .CLK (clk),
+        .GATE(enable),
+        .GCLK(gated_clk)
+    );
+
+endmodule

@@ -1,0 +1,51 @@
+// Select vector delay line
+
+module dly_line (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire [127:0] vec_in,
+    input  wire [7:0]   delay,
+    output reg  [127:0] vec_out
+);
+
+    // Write pointer and the read address for the next cycle
+    reg  [7:0] write_addr;
+    reg  [7:0] read_addr;
+    wire [7:0] write_next = write_addr + 8'd1;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            write_addr <= 8'd0;
+            read_addr <= 8'd0;
+        end else begin
+            write_addr <= write_next;
+            read_addr <= write_next - delay;
+        end
+
+    // Four macros, phases 0-1, 2-3, 4-5 and 6-7
+    wire [127:0] read_data;
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_bank
+            sram_2p_256x32 u_ram (
+                .a_clk (clk),
+                .a_wen (1'b1),
+                .a_addr(write_addr),
+                .a_din (vec_in[32*b +: 32]),
+                .b_clk (clk),
+                .b_ren (1'b1),
+                .b_addr(read_addr),
+                .b_dout(read_data[32*b +: 32])
+            );
+        end
+    endgenerate
+
+    // Register the read data at the macro pins
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            vec_out <= 128'd0;
+        else
+            vec_out <= read_data;
+
+endmodule

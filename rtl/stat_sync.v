@@ -1,0 +1,111 @@
+// Status crossing, clk_mod to hclk
+
+module stat_sync (
+    input  wire         clk_mod,
+    input  wire         rst_mod_n,
+    input  wire         hclk,
+    input  wire         hresetn,
+    input  wire         test_mode,
+    input  wire [191:0] m_coef,
+    input  wire [15:0]  m_windows,
+    input  wire [7:0]   m_drops,
+    input  wire         m_locked,
+    input  wire         m_cal_running,
+    output reg  [191:0] h_coef,
+    output reg  [15:0]  h_windows,
+    output reg  [7:0]   h_drops,
+    output reg          h_locked,
+    output reg          h_cal_running
+);
+
+    // clk_mod side
+
+    // Copy of hresetn
+    wire h_ready_m;
+
+    reset_sync u_h_reset_sync (
+        .clk         (clk_mod),
+        .rst_n       (rst_mod_n),
+        .test_mode   (test_mode),
+        .source_rst_n(hresetn),
+        .sync_rst_n  (h_ready_m)
+    );
+
+    // Synchronise the acknowledge
+    reg  ack;
+    wire ack_m;
+
+    sync_2ff #(
+        .STAGES(3)
+    ) u_ack_sync (
+        .clk  (clk_mod),
+        .rst_n(rst_mod_n),
+        .d    (ack),
+        .q    (ack_m)
+    );
+
+    // Send a fresh snapshot after every acknowledge
+    reg  request;
+    wire send = h_ready_m & (ack_m == request);
+
+    always @(posedge clk_mod or negedge rst_mod_n)
+        if (!rst_mod_n)
+            request <= 1'b0;
+        else if (send)
+            request <= ~request;
+
+    // Hold the snapshot while it crosses
+    // No reset here: a reset would change the word at an arbitrary time while
+    // the hclk side may be taking it.
+    reg [217:0] held;
+
+    always @(posedge clk_mod)
+        if (send)
+            held <= {m_cal_running, m_locked, m_drops, m_windows, m_coef};
+
+    // hclk side
+
+    // Copy of rst_mod_n
+    wire mod_ready_h;
+
+    reset_sync u_mod_reset_sync (
+        .clk         (hclk),
+        .rst_n       (hresetn),
+        .test_mode   (test_mode),
+        .source_rst_n(rst_mod_n),
+        .sync_rst_n  (mod_ready_h)
+    );
+
+    // Synchronise the request
+    wire request_h;
+
+    sync_2ff #(
+        .STAGES(3)
+    ) u_request_sync (
+        .clk  (hclk),
+        .rst_n(hresetn),
+        .d    (request),
+        .q    (request_h)
+    );
+
+    // Take the snapshot
+    wire take = mod_ready_h & (request_h != ack);
+
+    always @(posedge hclk or negedge hresetn)
+        if (!hresetn) begin
+            ack <= 1'b0;
+            h_coef <= 192'd0;
+            h_windows <= 16'd0;
+            h_drops <= 8'd0;
+            h_locked <= 1'b0;
+            h_cal_running <= 1'b0;
+        end else if (take) begin
+            ack <= request_h;
+            h_coef <= held[191:0];
+            h_windows <= held[207:192];
+            h_drops <= held[215:208];
+            h_locked <= held[216];
+            h_cal_running <= held[217];
+        end
+
+endmodule
