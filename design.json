@@ -43,8 +43,8 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
-      "target_ns": null
+      "period_ns": 40.0,
+      "target_ns": 40.0
     }
   ],
   "reset": {
@@ -77,7 +77,7 @@
       "+test=reset_mod",
       "+test=reset_h",
       "+test=backpressure",
-      "+test=ahb",
+      "+test=ahb +scan_clock",
       "+test=settings",
       "+test=frame"
     ]

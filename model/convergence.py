@@ -57,7 +57,7 @@ def main():
     parser.add_argument("--k", type=int, default=5)
     parser.add_argument("--windows", type=int, default=240)
     parser.add_argument("--amplitude", type=float, default=0.001)
-    parser.add_argument("--taps", type=int, default=63)
+    parser.add_argument("--taps", type=int, default=lm.HB2_TAPS)
     args = parser.parse_args()
     mean = 8.0
 

@@ -53,7 +53,7 @@ def main():
     print("Cascade response share rho in the aligned interval (16 samples)")
     print("")
     print("taps  best_DELAY  rho      rho_loop  group_delay_cycles  rho_at_DELAY_%d" % lm.DELAY_RESET)
-    best63 = None
+    best_chosen = None
     for taps in design_filters.HB2_LENGTHS:
         index, response = cascade_response(taps)
         delays = range(1, 256)
@@ -63,19 +63,19 @@ def main():
         print("%4d  %10d  %.4f   %.4f    %18.2f  %15.4f"
               % (taps, best, max(shares), loop_share(index, response, best), centre,
                  share(index, response, lm.DELAY_RESET)))
-        if taps == 63:
-            best63 = best
+        if taps == lm.HB2_TAPS:
+            best_chosen = best
 
     print("")
-    print("63 taps, shares near the optimum:")
-    index, response = cascade_response(63)
-    for delay in range(best63 - 3, best63 + 4):
+    print("%d taps, shares near the optimum:" % lm.HB2_TAPS)
+    index, response = cascade_response(lm.HB2_TAPS)
+    for delay in range(best_chosen - 3, best_chosen + 4):
         print("  DELAY %3d  rho %.4f" % (delay, share(index, response, delay)))
 
-    if best63 != lm.DELAY_RESET:
-        print("FAIL: best DELAY at 63 taps is %d, reset value is %d" % (best63, lm.DELAY_RESET))
+    if best_chosen != lm.DELAY_RESET:
+        print("FAIL: best DELAY at %d taps is %d, reset value is %d" % (lm.HB2_TAPS, best_chosen, lm.DELAY_RESET))
         return 1
-    print("DELAY reset value %d is the optimum at 63 taps" % lm.DELAY_RESET)
+    print("DELAY reset value %d is the optimum at %d taps" % (lm.DELAY_RESET, lm.HB2_TAPS))
     return 0
 
 

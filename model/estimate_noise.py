@@ -43,7 +43,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--samples", type=int, default=1 << 14)
     parser.add_argument("--amplitude", type=float, default=4.0 * np.sqrt(2.0))
-    parser.add_argument("--taps", type=int, default=63)
+    parser.add_argument("--taps", type=int, default=lm.HB2_TAPS)
     args = parser.parse_args()
     mean = 8.0
     print("Raw estimate spread, no element errors, input %.1f + %.2f sin elements "

@@ -82,7 +82,7 @@ def impulse(taps):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--taps", type=int, default=63)
+    parser.add_argument("--taps", type=int, default=lm.HB2_TAPS)
     args = parser.parse_args()
     os.makedirs(CASES, exist_ok=True)
     workload(args.taps)

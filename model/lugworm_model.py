@@ -16,7 +16,8 @@ ELEMENTS = 16
 PHASES = 8
 CIC_TAPS = np.array(design_filters.CIC_TAPS, dtype=np.int64)
 MID_SCALE = 32768
-DELAY_RESET = 35
+HB2_TAPS = 47
+DELAY_RESET = (HB2_TAPS + 7) // 2
 WINDOW_RESET = 16
 NORMALISE_SHIFT = 28
 STEP_SHIFT = 5
@@ -183,7 +184,7 @@ class Schedule:
 class Lugworm:
     """Arithmetic of the datapath and calibration loop, from reset release."""
 
-    def __init__(self, hb2_taps_count=63, delay=DELAY_RESET, window=WINDOW_RESET,
+    def __init__(self, hb2_taps_count=HB2_TAPS, delay=DELAY_RESET, window=WINDOW_RESET,
                  cal_enable=False, shift=NORMALISE_SHIFT, commit_lag=COMMIT_LAG):
         self.taps2 = hb2_taps_count
         self.c1 = hb1_taps()

@@ -226,7 +226,7 @@ def main():
     marked = np.zeros((700, lm.PHASES, lm.ELEMENTS), dtype=np.uint8)
     marked[:, :, :8] = 1
     lock = 20
-    marked[lock + 256 - 35 + 1, 6, 12] = 1
+    marked[lock + 256 - lm.DELAY_RESET + 1, 6, 12] = 1
     frame = np.zeros(700, dtype=bool)
     frame[lock] = True
     result = lm.Lugworm(63, cal_enable=True, window=4).run(marked, frame)

@@ -50,7 +50,7 @@ def correlations(coefficients, mean, amplitude, k, taps, delay, seed):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--k", type=int, default=10)
-    parser.add_argument("--taps", type=int, default=63)
+    parser.add_argument("--taps", type=int, default=lm.HB2_TAPS)
     parser.add_argument("--delay", type=int, default=lm.DELAY_RESET)
     args = parser.parse_args()
     shifts = st.SHIFTS

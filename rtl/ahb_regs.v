@@ -1,6 +1,8 @@
 // AHB-Lite register slave
 
-module ahb_regs (
+module ahb_regs #(
+    parameter [7:0] DELAY_RESET = 8'd35
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         hsel,
@@ -97,7 +99,7 @@ module ahb_regs (
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             cal_en <= 1'b0;
-            delay <= 8'd35;
+            delay <= DELAY_RESET;
             window <= 5'd16;
         end else if (write_phase) begin
             case (write_index)

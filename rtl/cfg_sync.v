@@ -1,6 +1,8 @@
 // Settings crossing, hclk to clk_mod
 
-module cfg_sync (
+module cfg_sync #(
+    parameter [7:0] DELAY_RESET = 8'd35
+) (
     input  wire       clk_mod,
     input  wire       rst_mod_n,
     input  wire       hclk,
@@ -93,7 +95,7 @@ module cfg_sync (
         if (!rst_mod_n) begin
             ack <= 1'b0;
             m_cal_en <= 1'b0;
-            m_delay <= 8'd35;
+            m_delay <= DELAY_RESET;
             m_window <= 5'd16;
         end else if (take) begin
             ack <= request_m;

@@ -8,7 +8,9 @@ module dly_line (
     output reg  [127:0] vec_out
 );
 
-    // Write pointer and the read address for the next cycle
+    // Write pointer and the read address for the next cycle. The read address
+    // trails the write address by delay, which is at least 1, so the same address
+    // is never read and written in one cycle.
     reg  [7:0] write_addr;
     reg  [7:0] read_addr;
     wire [7:0] write_next = write_addr + 8'd1;
@@ -22,7 +24,7 @@ module dly_line (
             read_addr <= write_next - delay;
         end
 
-    // Four macros, phases 0-1, 2-3, 4-5 and 6-7
+    // Four macros for phases 0-1, 2-3, 4-5 and 6-7
     wire [127:0] read_data;
 
     genvar b;
@@ -41,7 +43,8 @@ module dly_line (
         end
     endgenerate
 
-    // Register the read data at the macro pins
+    // Register the read data at the macro pins, because the macro clock-to-output
+    // takes most of the cycle
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             vec_out <= 128'd0;

@@ -15,7 +15,6 @@ module hb1_dec2 (
     localparam CENTRE = (TAPS - 1) / 2;
     localparam PAIRS = (CENTRE + 1) / 2;
     localparam WIDTH = 37;
-    localparam KEEP = 4;
 
     // Canonical signed digits of a constant: count, position of one digit, its sign
     function integer digit_count;
@@ -114,14 +113,14 @@ module hb1_dec2 (
     endfunction
 
     // Each term is a 20-bit operand with its sign bit flipped, which makes it an
-    // unsigned number 2^19 above its signed value; the sum of these offsets,
-    // negated, is added once as a constant.
+    // unsigned number 2^19 above its signed value. The sum of these offsets is
+    // taken off, and the rounding constant added, by one constant operand.
     function [WIDTH-1:0] sign_offset;
         input integer unused;
         integer u;
         integer rank;
         begin
-            sign_offset = {WIDTH{1'b0}};
+            sign_offset = {{(WIDTH-1){1'b0}}, 1'b1} << 16;
             for (u = 0; u <= PAIRS; u = u + 1)
                 for (rank = 0; rank < digit_count(unit_coef(u)); rank = rank + 1) begin
                     sign_offset = sign_offset - ({{(WIDTH-1){1'b0}}, 1'b1} << (19 + digit_position(unit_coef(u), rank)));
@@ -131,7 +130,7 @@ module hb1_dec2 (
         end
     endfunction
 
-    // Operand count after a number of 3:2 layers, and the layers needed to reach KEEP
+    // Operand count after a number of 3:2 layers, and the layers needed to reach a target
     function integer count_after;
         input integer count;
         input integer layers;
@@ -156,7 +155,7 @@ module hb1_dec2 (
 
     localparam TERMS = terms_before(PAIRS + 1);
     localparam OPERANDS = TERMS + 1;
-    localparam LAYERS = layers_to(OPERANDS, KEEP);
+    localparam LAYERS = layers_to(OPERANDS, 2);
     localparam [WIDTH-1:0] OFFSET = sign_offset(0);
 
     // Odd samples w[2t+1] back to w[2t-2*CENTRE+1]
@@ -209,7 +208,7 @@ module hb1_dec2 (
     // Folded pairs and the centre sample as 20-bit operands
     wire [20*(PAIRS+1)-1:0] operands = {centre[18], centre, folded};
 
-    // Stage 2: shifted partial products and the sign constant, reduced to KEEP vectors
+    // Stage 2: shifted partial products and the constant, reduced to a sum and carry pair
     wire [WIDTH*OPERANDS-1:0] terms;
 
     assign terms[WIDTH*TERMS +: WIDTH] = OFFSET;
@@ -264,30 +263,26 @@ module hb1_dec2 (
         end
     endgenerate
 
-    localparam KEPT = count_after(OPERANDS, LAYERS);
-
-    // The vectors of zero data sum to zero, which matches their reset value
-    reg [WIDTH*KEPT-1:0]  partial;
-    reg [7:0]             tag_2;
+    // Reset to the pair of zero data, which holds the rounding constant
+    reg [WIDTH-1:0] pair_sum;
+    reg [WIDTH-1:0] pair_carry;
+    reg [7:0]       tag_2;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            partial <= {WIDTH*KEPT{1'b0}};
+            pair_sum <= {{(WIDTH-1){1'b0}}, 1'b1} << 16;
+            pair_carry <= {WIDTH{1'b0}};
             tag_2 <= 8'd0;
         end else begin
-            partial <= g_layer[LAYERS].bus;
+            pair_sum <= g_layer[LAYERS].bus[0 +: WIDTH];
+            pair_carry <= g_layer[LAYERS].bus[WIDTH +: WIDTH];
             tag_2 <= tag_1;
         end
 
-    // Stage 3: total with the rounding constant
-    reg [WIDTH-1:0] total;
-    integer m;
-
-    always @* begin
-        total = {{(WIDTH-1){1'b0}}, 1'b1} << 16;
-        for (m = 0; m < KEPT; m = m + 1)
-            total = total + partial[WIDTH*m +: WIDTH];
-    end
+    // Stage 3: resolve the carries; bits 16:0 only carry into the result
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [WIDTH-1:0] total = pair_sum + pair_carry;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin

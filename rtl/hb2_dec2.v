@@ -15,9 +15,23 @@ module hb2_dec2 #(
     `include "hb2_coefficients.vh"
 
     localparam CENTRE = (HB2_TAPS - 1) / 2;
-    localparam PAIRS = (CENTRE + 1) / 2;
-    localparam UNITS = (PAIRS + 1) / 2;
     localparam WIDTH = 37;
+
+    // Pairs up to the outermost nonzero one; zero outer taps are left out
+    function integer pairs_used;
+        input integer unused;
+        integer pair;
+        begin
+            pairs_used = 0;
+            for (pair = 0; pair < (CENTRE + 1) / 2; pair = pair + 1)
+                if (hb2_coef(HB2_TAPS, CENTRE + 2 * pair + 1) != 0)
+                    pairs_used = pair + 1;
+        end
+    endfunction
+
+    localparam PAIRS = pairs_used(0);
+    localparam UNITS = (PAIRS + 1) / 2;
+    localparam LENGTH = CENTRE + 2 * PAIRS;
 
     // Canonical signed digits of a constant: count, position of one digit, its sign
     function integer digit_count;
@@ -211,16 +225,16 @@ module hb2_dec2 #(
         end
 
     // Delay line, position 0 is the newest input
-    wire [20*HB2_TAPS-1:0] line;
-    reg  [20*(HB2_TAPS-1)-1:0] delay;
+    wire [20*LENGTH-1:0]     line;
+    reg  [20*(LENGTH-1)-1:0] delay;
 
     assign line = {delay, u_q};
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
-            delay <= {20*(HB2_TAPS-1){1'b0}};
+            delay <= {20*(LENGTH-1){1'b0}};
         else
-            delay <= line[20*(HB2_TAPS-1)-1:0];
+            delay <= line[20*(LENGTH-1)-1:0];
 
     wire late = tag_0[0];
 

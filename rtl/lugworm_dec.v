@@ -1,7 +1,7 @@
 // Lugworm-DEC top level
 
 module lugworm_dec #(
-    parameter HB2_TAPS = 63
+    parameter HB2_TAPS = 47
 ) (
     input  wire         clk_mod,
     input  wire         rst_mod_n,
@@ -33,6 +33,9 @@ module lugworm_dec #(
     output wire [15:0]  scan_out
 );
 
+    // Align the delay line with the centre of the filter response
+    localparam [7:0] DELAY_RESET = (HB2_TAPS + 7) / 2;
+
     // Scan chains are stitched after synthesis
     assign scan_out = 16'h0000;
 
@@ -40,6 +43,7 @@ module lugworm_dec #(
     wire clk_mod_g;
     wire hclk_g;
     wire occ_mod_done;
+    wire occ_h_done;
 
     occ u_occ_mod (
         .func_clk (clk_mod),
@@ -59,7 +63,7 @@ module lugworm_dec #(
         .scan_en  (scan_en),
         .start    (occ_mod_done),
         .clk_out  (hclk_g),
-        .done     ()
+        .done     (occ_h_done)
     );
 
     // Capture and tag
@@ -185,7 +189,7 @@ module lugworm_dec #(
     wire [7:0] m_delay;
     wire [4:0] m_window;
 
-    cfg_sync u_cfg_sync (
+    cfg_sync #(.DELAY_RESET(DELAY_RESET)) u_cfg_sync (
         .clk_mod  (clk_mod_g),
         .rst_mod_n(rst_mod_n),
         .hclk     (hclk_g),
@@ -328,7 +332,7 @@ module lugworm_dec #(
     );
 
     // AHB-Lite registers
-    ahb_regs u_regs (
+    ahb_regs #(.DELAY_RESET(DELAY_RESET)) u_regs (
         .clk         (hclk_g),
         .rst_n       (hresetn),
         .hsel        (ahb_hsel),

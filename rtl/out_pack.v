@@ -31,7 +31,7 @@ module out_pack (
             o_tag <= s_tag;
         end
 
-    // Place each sample in its lane; the fourth completes the word
+    // Place each sample in its lane and write the word with the fourth
     wire [1:0] lane = o_tag[2:1];
 
     always @(posedge clk or negedge rst_n)

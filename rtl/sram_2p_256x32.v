@@ -11,7 +11,8 @@ module sram_2p_256x32 (
     output wire [31:0] b_dout
 );
 
-    // Port A writes only and port B reads only; BIST is held off and *_DLY must be 1
+    // Port A only writes and port B only reads. The BIST inputs are held inactive,
+    // and the *_DLY pins must be tied to 1.
     /* verilator lint_off PINCONNECTEMPTY */
     RM_IHPSG13_2P_256x32_c2_bm_bist u_sram (
         .A_CLK      (a_clk),
