@@ -1,0 +1,759 @@
+// Lugworm-DEC testbench runs
+
+  // Equal-size element errors of both signs, mean zero
+  real injected [ELEMENTS] = '{0.25, -0.25, -0.25, 0.25, 0.25, -0.25, 0.25, -0.25,
+                               -0.25, 0.25, -0.25, 0.25, 0.25, -0.25, -0.25, 0.25};
+  real no_error [ELEMENTS] = '{default: 0.0};
+
+  function automatic real mean_error(real error [ELEMENTS]);
+    real total = 0.0;
+    foreach (error[e]) total += error[e];
+    return total / real'(ELEMENTS);
+  endfunction
+
+  // Start a modulator stream; calibration runs use mid-scale with an fs/4 tone
+  task automatic use_modulator(real error [ELEMENTS], real tone, real sine, logic [31:0] seed);
+    modulator = new(error, seed);
+    level_mid = 8.0;
+    level_tone = tone;
+    level_sine = sine;
+    sample_count = 0;
+    source = SOURCE_MODULATOR;
+  endtask
+
+  task automatic check_status(logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] status;
+    ahb_read(REG_STATUS, status);
+    if ((status & mask) !== (expected & mask))
+      fail($sformatf("STATUS %s: expected 0x%08h under mask 0x%08h, got 0x%08h", what, expected, mask, status));
+  endtask
+
+  task automatic check_coef_zero(string when);
+    for (int e = 0; e < ELEMENTS; e++) ahb_expect(REG_COEF + 12'(4 * e), 32'd0, $sformatf("COEF[%0d] %s", e, when));
+  endtask
+
+  // Count handshakes over a window of clk_mod cycles
+  task automatic count_words(int first_cycle, int cycles, output int count);
+    wait_cycle(first_cycle);
+    handshakes_in_window = 0;
+    count_window = 1'b1;
+    wait_cycle(first_cycle + cycles);
+    count_window = 1'b0;
+    count = handshakes_in_window;
+  endtask
+
+  // Wait until a number of words of the current stream has arrived
+  task automatic wait_words(int words, int limit_cycles);
+    int start = mod_cycle;
+    while (words_this_epoch < words && mod_cycle - start < limit_cycles) @(posedge hclk);
+    if (words_this_epoch < words)
+      fail($sformatf("only %0d of %0d words arrived within %0d cycles", words_this_epoch, words, limit_cycles));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sustained traffic against the model, throughput and latency figures
+
+  task automatic run_workload();
+    int count;
+    int samples_per_1000;
+    int latency;
+    int impulse_cycle;
+    watchdog_ns = 400000.0;
+    load_case("workload");
+    file_mode = 1'b1;
+    source = SOURCE_FILE;
+    ready_mode = READY_ALWAYS;
+
+    // Modulator output continues the stream after the last line of the case
+    use_modulator(no_error, 0.0, 3.0, 32'h5EED_0007);
+    source = SOURCE_FILE;
+    reset_all();
+    release_mod();
+    wait_cycle(case_meta[2] + 2);
+    if (lock_cycle != case_meta[2]) fail($sformatf("workload: lock at cycle %0d, .meta gives %0d", lock_cycle, case_meta[2]));
+
+    // Steady-state throughput over eight windows of 1000 cycles
+    count_words(lock_cycle + 200, 8000, count);
+    samples_per_1000 = (4 * count * 1000 + 4000) / 8000;
+    note($sformatf("%0d words in 8000 cycles", count));
+    $display("FIGURE samples_per_1000_cycles %0d", samples_per_1000);
+    if (next_word < word_lines) wait_words(word_lines, 2000);
+    note($sformatf("%0d words compared with the model", word_lines));
+
+    // Impulse case after a clk_mod reset
+    @(posedge clk_mod);
+    assert_mod_reset();
+    wait_hclk(20);
+    modulator = null;
+    load_case("impulse");
+    impulse_cycle = case_meta[4];
+    latency_word = case_meta[5];
+    wait_hclk(10);
+    release_mod();
+    wait_words(word_lines, 2 * stim_lines + 500);
+    latency = int'($ceil((latency_present_time - cycle_time[impulse_cycle % SEL_RING]) / mod_period - 1.0e-6));
+    note($sformatf("impulse at cycle %0d (%0.3f ns), word %0d presented at %0.3f ns", impulse_cycle,
+                   cycle_time[impulse_cycle % SEL_RING], latency_word, latency_present_time));
+    $display("FIGURE latency_cycles %0d", latency);
+    if (latency > 72) fail($sformatf("latency %0d cycles, more than 72", latency));
+    note($sformatf("%0d impulse words compared with the model", word_lines));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite protocol
+
+  task automatic run_ahb();
+    int tags [$];
+    int tag;
+    logic [11:0] error_addr [$];
+    logic [2:0] size;
+    watchdog_ns = 200000.0;
+    source = SOURCE_ZERO;
+    frame_first = 1 << 30;
+    reset_all();
+
+    // Reset values, clk_mod side still in reset
+    note("reset values");
+    ahb_expect(REG_ID, ID_VALUE, "ID");
+    ahb_expect(REG_CTRL, 32'd0, "CTRL");
+    ahb_expect(REG_DELAY, delay_reset, "DELAY");
+    ahb_expect(REG_WINDOW, 32'd16, "WINDOW");
+    ahb_expect(REG_STATUS, 32'd0, "STATUS");
+    check_coef_zero("at reset");
+    release_mod();
+    wait_mod_cycles(60);
+    ahb_expect(REG_STATUS, 32'd0, "STATUS before a strobe");
+
+    // Field widths and clamping
+    note("fields and clamping");
+    ahb_write(REG_CTRL, 32'hFFFF_FFFF);
+    ahb_expect(REG_CTRL, 32'd1, "CTRL after 0xFFFFFFFF");
+    ahb_write(REG_CTRL, 32'h0000_0002);
+    ahb_expect(REG_CTRL, 32'd0, "CTRL after 2");
+    ahb_write(REG_DELAY, 32'h1234_56AB);
+    ahb_expect(REG_DELAY, 32'hAB, "DELAY after 0x123456AB");
+    ahb_write(REG_DELAY, 32'd0);
+    ahb_expect(REG_DELAY, 32'd1, "DELAY after 0");
+    ahb_write(REG_DELAY, 32'h100);
+    ahb_expect(REG_DELAY, 32'd1, "DELAY after 0x100");
+    ahb_write(REG_DELAY, 32'd255);
+    ahb_expect(REG_DELAY, 32'd255, "DELAY after 255");
+    begin
+      int written [10] = '{0, 3, 4, 5, 19, 20, 21, 31, 32'h25, 32'hFFFF_FFF0};
+      int expected [10] = '{4, 4, 4, 5, 19, 20, 20, 20, 5, 16};
+      for (int i = 0; i < 10; i++) begin
+        ahb_write(REG_WINDOW, written[i]);
+        ahb_expect(REG_WINDOW, expected[i], $sformatf("WINDOW after %0d", written[i]));
+      end
+    end
+
+    // Back-to-back transfers, including a read right after a write of the same register
+    note("back-to-back transfers");
+    tags.delete();
+    tags.push_back(ahb_post(1'b1, REG_CTRL, 32'd1));
+    tags.push_back(ahb_post(1'b0, REG_CTRL, 32'd0));
+    tags.push_back(ahb_post(1'b1, REG_DELAY, 32'd77));
+    tags.push_back(ahb_post(1'b0, REG_DELAY, 32'd0));
+    tags.push_back(ahb_post(1'b0, REG_ID, 32'd0));
+    tags.push_back(ahb_post(1'b1, REG_WINDOW, 32'd9));
+    tags.push_back(ahb_post(1'b1, REG_WINDOW, 32'd11));
+    tags.push_back(ahb_post(1'b0, REG_WINDOW, 32'd0));
+    tags.push_back(ahb_post(1'b0, REG_DELAY, 32'd0));
+    tags.push_back(ahb_post(1'b1, REG_DELAY, 32'd99));
+    tags.push_back(ahb_post(1'b0, REG_DELAY, 32'd0));
+    ahb_wait(tags[tags.size() - 1]);
+    check_shape(tags[0], SHAPE_OKAY, "back-to-back write CTRL");
+    check_shape(tags[1], SHAPE_READ, "read CTRL after write");
+    check_equal(result_rdata[tags[1]], 1, "read CTRL right after writing 1");
+    check_shape(tags[2], SHAPE_OKAY, "write DELAY");
+    check_equal(result_rdata[tags[3]], 77, "read DELAY right after writing 77");
+    check_equal(result_rdata[tags[4]], ID_VALUE, "read ID in a burst");
+    check_equal(result_rdata[tags[7]], 11, "read WINDOW after writes of 9 and 11");
+    check_equal(result_rdata[tags[8]], 77, "read DELAY before writing 99");
+    check_equal(result_rdata[tags[10]], 99, "read DELAY after writing 99");
+
+    // SEQ is treated as NONSEQ
+    tag = ahb_post(1'b0, REG_ID, 32'd0, 3'd2, SEQ);
+    ahb_wait(tag);
+    check_shape(tag, SHAPE_READ, "SEQ read");
+    check_equal(result_rdata[tag], ID_VALUE, "SEQ read of ID");
+
+    // IDLE and BUSY give zero-wait OKAY and change nothing
+    note("IDLE and BUSY");
+    tags.delete();
+    tags.push_back(ahb_post(1'b1, REG_CTRL, 32'd0, 3'd2, IDLE));
+    tags.push_back(ahb_post(1'b1, REG_DELAY, 32'd5, 3'd2, BUSY));
+    tags.push_back(ahb_post(1'b0, REG_CTRL, 32'd0, 3'd2, BUSY));
+    tags.push_back(ahb_post(1'b1, 12'h014, 32'd5, 3'd0, IDLE));
+    tags.push_back(ahb_post(1'b0, REG_CTRL, 32'd0));
+    ahb_wait(tags[4]);
+    for (int i = 0; i < 4; i++) check_shape(tags[i], SHAPE_OKAY, $sformatf("IDLE/BUSY transfer %0d", i));
+    check_equal(result_rdata[tags[4]], 1, "CTRL after IDLE and BUSY writes");
+    ahb_expect(REG_DELAY, 32'd99, "DELAY after a BUSY write");
+
+    // Transfers that get the two-cycle ERROR
+    note("ERROR responses");
+    for (int s = 0; s < 8; s++) begin
+      if (s == 2) continue;
+      size = 3'(s);
+      tag = ahb_post(1'b1, REG_CTRL, 32'd0, size);
+      ahb_wait(tag);
+      check_shape(tag, SHAPE_ERROR, $sformatf("write CTRL with hsize %0d", s));
+      tag = ahb_post(1'b0, REG_DELAY, 32'd0, size);
+      ahb_wait(tag);
+      check_shape(tag, SHAPE_ERROR, $sformatf("read DELAY with hsize %0d", s));
+    end
+    error_addr = '{12'h005, 12'h006, 12'h007, 12'h00A, 12'h013, 12'h041, 12'h07F,
+                   12'h014, 12'h018, 12'h020, 12'h03C, 12'h080, 12'h084, 12'h0FC, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    foreach (error_addr[i]) begin
+      tag = ahb_post(1'b1, error_addr[i], 32'h0);
+      ahb_wait(tag);
+      check_shape(tag, SHAPE_ERROR, $sformatf("write 0x%03h", error_addr[i]));
+      tag = ahb_post(1'b0, error_addr[i], 32'h0);
+      ahb_wait(tag);
+      check_shape(tag, SHAPE_ERROR, $sformatf("read 0x%03h", error_addr[i]));
+    end
+    error_addr = '{REG_ID, REG_STATUS, REG_COEF, 12'h07C};
+    foreach (error_addr[i]) begin
+      tag = ahb_post(1'b1, error_addr[i], 32'hFFFF_FFFF);
+      ahb_wait(tag);
+      check_shape(tag, SHAPE_ERROR, $sformatf("write to read-only 0x%03h", error_addr[i]));
+    end
+    ahb_expect(REG_CTRL, 32'd1, "CTRL after refused writes");
+    ahb_expect(REG_DELAY, 32'd99, "DELAY after refused writes");
+    ahb_expect(REG_ID, ID_VALUE, "ID after a refused write");
+    ahb_expect(REG_COEF, 32'd0, "COEF[0] after a refused write");
+
+    // An ERROR followed directly by good transfers
+    tags.delete();
+    tags.push_back(ahb_post(1'b1, 12'h200, 32'd3));
+    tags.push_back(ahb_post(1'b1, REG_WINDOW, 32'd6));
+    tags.push_back(ahb_post(1'b0, 12'h201, 32'd0));
+    tags.push_back(ahb_post(1'b0, REG_WINDOW, 32'd0));
+    ahb_wait(tags[3]);
+    check_shape(tags[0], SHAPE_ERROR, "unmapped write in a burst");
+    check_shape(tags[1], SHAPE_OKAY, "write after an ERROR");
+    check_shape(tags[2], SHAPE_ERROR, "unaligned read in a burst");
+    check_shape(tags[3], SHAPE_READ, "read after an ERROR");
+    check_equal(result_rdata[tags[3]], 6, "WINDOW written right after an ERROR");
+
+    // Bus ready held low by another slave
+    note("ahb_hready low from another slave");
+    @(posedge hclk);
+    #1;
+    tag = ahb_post(1'b1, REG_WINDOW, 32'd7);
+    @(posedge hclk);
+    #1;
+    other_slave_wait = 1'b1;
+    ahb_hwdata = 32'hDEAD_BEEF;
+    repeat (3) begin
+      @(posedge hclk);
+      if (ahb_hreadyout !== 1'b1) fail("hreadyout fell while the bus ready was low and no transfer was taken");
+      #1;
+      ahb_hwdata = ~ahb_hwdata;
+    end
+    other_slave_wait = 1'b0;
+    ahb_wait(tag);
+    check_shape(tag, SHAPE_OKAY, "write held by another slave");
+    ahb_expect(REG_WINDOW, 32'd7, "WINDOW written after hready was low");
+    @(posedge hclk);
+    #1;
+    tag = ahb_post(1'b0, REG_DELAY, 32'd0);
+    @(posedge hclk);
+    #1;
+    other_slave_wait = 1'b1;
+    repeat (2) @(posedge hclk);
+    #1;
+    other_slave_wait = 1'b0;
+    ahb_wait(tag);
+    check_shape(tag, SHAPE_READ, "read held by another slave");
+    check_equal(result_rdata[tag], 99, "DELAY read after hready was low");
+
+    // Unselected transfers are ignored
+    note("ahb_hsel low");
+    tags.delete();
+    tags.push_back(ahb_post(1'b1, REG_CTRL, 32'd0, 3'd2, NONSEQ, 1'b0));
+    tags.push_back(ahb_post(1'b1, REG_DELAY, 32'd3, 3'd2, NONSEQ, 1'b0));
+    tags.push_back(ahb_post(1'b1, 12'h800, 32'd3, 3'd2, NONSEQ, 1'b0));
+    tags.push_back(ahb_post(1'b0, REG_ID, 32'd0, 3'd2, NONSEQ, 1'b0));
+    ahb_wait(tags[3]);
+    ahb_expect(REG_CTRL, 32'd1, "CTRL after an unselected write");
+    ahb_expect(REG_DELAY, 32'd99, "DELAY after an unselected write");
+
+    // LOCKED after a strobe
+    frame_first = mod_cycle + 10;
+    wait_cycle(frame_first + 80);
+    check_status(32'd1, 32'hFFFF_FF01, "after the locking strobe");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Repeated strobes
+
+  task automatic run_frame();
+    int count;
+    watchdog_ns = 200000.0;
+    use_modulator(no_error, 0.0, 5.0, 32'h5EED_0001);
+    frame_first = 200;
+    frame_repeat_period = 12;
+    frame_repeat_end = 2600;
+    frame_repeat2_period = 4;
+    frame_repeat2_end = 5000;
+    frame_extra = '{5001, 5003, 5010, 5017, 5018, 5100};
+    ready_mode = READY_ALWAYS;
+    reset_all();
+    release_mod();
+
+    // Nothing before the first strobe
+    note("before the locking strobe");
+    wait_cycle(30);
+    check_status(32'd0, 32'hFFFF_FFFF, "before the strobe (cycle 30)");
+    wait_cycle(110);
+    check_status(32'd0, 32'hFFFF_FFFF, "before the strobe (cycle 110)");
+    wait_cycle(150);
+    check_status(32'd0, 32'h0000_0001, "before the strobe (cycle 150)");
+    if (words_received != 0) fail($sformatf("%0d words before the locking strobe", words_received));
+    wait_cycle(frame_first + 100);
+    check_status(32'd1, 32'h0000_0001, "after the strobe");
+    if (lock_cycle != frame_first) fail($sformatf("bench: lock at %0d", lock_cycle));
+
+    // Throughput while strobes repeat
+    count_words(1000, 1000, count);
+    note($sformatf("%0d words in 1000 cycles with a strobe every 12 cycles", count));
+    if (count < 124 || count > 126) fail($sformatf("strobes every 12 cycles: %0d words in 1000 cycles, expected 125", count));
+    count_words(3000, 1000, count);
+    note($sformatf("%0d words in 1000 cycles with a strobe every 4 cycles", count));
+    if (count < 124 || count > 126) fail($sformatf("strobes every 4 cycles: %0d words in 1000 cycles, expected 125", count));
+    wait_cycle(5600);
+    wait_words((5600 - frame_first) / 8 - 20, 400);
+    note($sformatf("%0d words compared", words_this_epoch));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random back-pressure and FIFO overflow
+
+  task automatic run_backpressure();
+    logic [31:0] status;
+    int before_gap;
+    int hold_start_word;
+    int drops;
+    watchdog_ns = 400000.0;
+    use_modulator(no_error, 0.0, 5.0, 32'h5EED_0002);
+    frame_first = 0;
+    reset_all();
+    release_mod();
+
+    // Random ready with bursts of low ready shorter than the FIFO
+    note("random tready");
+    ready_mode = READY_RANDOM;
+    for (int burst = 0; burst < 4; burst++) begin
+      ready_percent = 20 + 20 * burst;
+      wait_mod_cycles(1200);
+      ready_mode = READY_LOW;
+      wait_hclk(150 + 200 * burst);
+      ready_mode = READY_RANDOM;
+    end
+    wait_mod_cycles(800);
+    check_status(32'd1, 32'h0000_FF01, "after random tready");
+    if (skipped_total != 0) fail($sformatf("%0d words lost under random tready", skipped_total));
+
+    // Hold tready low until about 100 words are dropped
+    note("FIFO full, first overflow");
+    ready_mode = READY_LOW;
+    wait_hclk(2);
+    hold_start_word = next_word;
+    wait_mod_cycles((256 + 100) * 8);
+    skip_allowed = 1'b1;
+    skip_until_gap = 1'b1;
+    skip_limit = MAX_SKIP;
+    last_skip = 0;
+    ready_mode = READY_ALWAYS;
+    while (skip_allowed && mod_cycle < lock_cycle + 100000) begin
+      before_gap = next_word - hold_start_word;
+      @(posedge hclk);
+      if (skip_allowed && next_word > hold_start_word + 400) begin
+        fail("no gap in the stream after the FIFO overflowed");
+        skip_allowed = 1'b0;
+      end
+    end
+    note($sformatf("%0d words kept, gap of %0d words", before_gap, last_skip));
+    if (before_gap < 256) fail($sformatf("only %0d words kept with tready low, expected at least 256", before_gap));
+    wait_mod_cycles(100);
+    ahb_read(REG_STATUS, status);
+    drops = status[15:8];
+    if (drops != last_skip) fail($sformatf("DROPS reads %0d but %0d words are missing from the stream", drops, last_skip));
+
+    // A second overflow saturates the count
+    note("FIFO full, second overflow");
+    wait_mod_cycles(400);
+    ready_mode = READY_LOW;
+    wait_hclk(2);
+    hold_start_word = next_word;
+    wait_mod_cycles((256 + 300) * 8);
+    ahb_read(REG_STATUS, status);
+    if (status[15:8] != 255) fail($sformatf("DROPS after more than 255 drops: expected 255, got %0d", status[15:8]));
+    skip_allowed = 1'b1;
+    skip_until_gap = 1'b1;
+    last_skip = 0;
+    ready_mode = READY_ALWAYS;
+    while (skip_allowed && mod_cycle < lock_cycle + 100000) begin
+      before_gap = next_word - hold_start_word;
+      @(posedge hclk);
+      if (skip_allowed && next_word > hold_start_word + 400) begin
+        fail("no gap in the stream after the second overflow");
+        skip_allowed = 1'b0;
+      end
+    end
+    note($sformatf("%0d words kept, gap of %0d words", before_gap, last_skip));
+    if (before_gap < 256) fail($sformatf("only %0d words kept with tready low, expected at least 256", before_gap));
+    if (drops + last_skip < 255) fail($sformatf("second gap of %0d words after %0d drops cannot saturate DROPS", last_skip, drops));
+    wait_mod_cycles(200);
+    check_status(32'h0000_FF01, 32'h0000_FF01, "DROPS saturated");
+
+    // The stream goes on in whole words
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    wait_mod_cycles(1500);
+    ready_mode = READY_ALWAYS;
+    wait_mod_cycles(300);
+    check_status(32'h0000_FF01, 32'h0000_FF01, "at the end");
+    note($sformatf("%0d words received, %0d missing in total", words_received, skipped_total));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Settings changed while running
+
+  task automatic run_settings();
+    int coef [ELEMENTS];
+    int seen;
+    bit differs;
+    int tag_first;
+    int tag_second;
+    watchdog_ns = 600000.0;
+    use_modulator(injected, 4.0, 0.0, 32'h5EED_0003);
+    frame_first = 0;
+    ready_mode = READY_ALWAYS;
+    reset_all();
+
+    // Clamped writes before the clk_mod side starts
+    note("clamped settings");
+    write_setting(REG_WINDOW, 2);
+    ahb_expect(REG_WINDOW, 32'd4, "WINDOW after writing 2");
+    write_setting(REG_DELAY, 0);
+    ahb_expect(REG_DELAY, 32'd1, "DELAY after writing 0");
+    write_setting(REG_CTRL, 1);
+    release_mod();
+    shadow_delay = delay_reset;
+
+    // DELAY 1 and windows of 16 samples
+    wait_commit(1, 5000);
+    check_calibration("window 1, DELAY 1", coef, seen);
+    wait_commit(2, 3000);
+    check_calibration("window 2, DELAY 1", coef, seen);
+    differs = 1'b0;
+    for (int w = 1; w <= 2 && w < coef_history.size() && w < shadow_history.size(); w++)
+      if (!same_set(coef_history[w], shadow_history[w])) differs = 1'b1;
+    if (!differs) fail($sformatf("DELAY 1 against %0d: the predicted coefficients do not differ, so DELAY is not observed", delay_reset));
+    if (commit_cycle.size() >= 2) note($sformatf("commits at cycles %0d and %0d", commit_cycle[0], commit_cycle[1]));
+    shadow_delay = -1;
+
+    // Window length 32 from the next window
+    note("WINDOW 5 while running");
+    write_setting(REG_WINDOW, 5);
+    wait_commit(3, 3000);
+    check_calibration("window 3", coef, seen);
+    wait_commit(4, 10000);
+    check_calibration("window 4, 32 samples", coef, seen);
+    if (!prediction_broken && window_end_sample[3] - window_end_sample[2] != 32 * 64)
+      fail($sformatf("bench: windows 3 and 4 end %0d samples apart", window_end_sample[3] - window_end_sample[2]));
+
+    // Commit cycles found in the output follow the window length
+    if (!prediction_broken && commit_cycle.size() >= 4) begin
+      note($sformatf("commit spacing %0d, %0d and %0d cycles", commit_cycle[1] - commit_cycle[0],
+                     commit_cycle[2] - commit_cycle[1], commit_cycle[3] - commit_cycle[2]));
+      if (!same_set(coef_history[1], coef_history[2]) && !same_set(coef_history[2], coef_history[3])
+          && (commit_cycle[2] - commit_cycle[1] < 2048 - 200 || commit_cycle[2] - commit_cycle[1] > 2048 + 200))
+        fail($sformatf("commits of windows 2 and 3 (16 samples) are %0d cycles apart, expected about 2048",
+                       commit_cycle[2] - commit_cycle[1]));
+      if (!same_set(coef_history[2], coef_history[3]) && !same_set(coef_history[3], coef_history[4])
+          && (commit_cycle[3] - commit_cycle[2] < 4096 - 200 || commit_cycle[3] - commit_cycle[2] > 4096 + 200))
+        fail($sformatf("commits of windows 3 and 4 (32 samples) are %0d cycles apart, expected about 4096",
+                       commit_cycle[3] - commit_cycle[2]));
+    end
+
+    // Two DELAY writes in a row, the last one wins
+    note("DELAY written twice in a row");
+    wait_setting_slot();
+    reg_delay = delay_reset;
+    tag_first = ahb_post(1'b1, REG_DELAY, 32'd200);
+    tag_second = ahb_post(1'b1, REG_DELAY, delay_reset);
+    ahb_wait(tag_second);
+    check_shape(tag_first, SHAPE_OKAY, "first DELAY write");
+    check_shape(tag_second, SHAPE_OKAY, "second DELAY write");
+    record_settings(effective_sample());
+    ahb_expect(REG_DELAY, delay_reset, "DELAY after writing 200 then the reset value");
+    wait_commit(5, 10000);
+    check_calibration("window 5, DELAY at its reset value", coef, seen);
+
+    // CAL_EN off in the middle of a window drops it
+    note("CAL_EN off and on");
+    wait_cycle(mod_cycle + 1000);
+    write_setting(REG_CTRL, 0);
+    wait_mod_cycles(3 * 4096);
+    check_calibration("CAL_EN off", coef, seen);
+    if (seen != 5) fail($sformatf("CAL_EN off: WINDOWS %0d, expected 5", seen));
+    check_status(32'd1, 32'h0000_0003, "CAL_EN off");
+    write_setting(REG_CTRL, 1);
+    wait_commit(6, 10000);
+    check_calibration("window 6 after CAL_EN on", coef, seen);
+
+    // WINDOW above 20 is stored as 20: the next window never ends here
+    note("WINDOW 25");
+    write_setting(REG_WINDOW, 25);
+    ahb_expect(REG_WINDOW, 32'd20, "WINDOW after writing 25");
+    wait_commit(7, 10000);
+    check_calibration("window 7", coef, seen);
+    wait_mod_cycles(3 * 4096);
+    check_calibration("window of 2^20 open", coef, seen);
+    check_status(32'h0007_0003, 32'hFFFF_0003, "window of 2^20 open");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // rst_mod_n alone in mid-traffic
+
+  task automatic run_reset_mod();
+    int coef [ELEMENTS];
+    int seen;
+    bit differs;
+    watchdog_ns = 300000.0;
+    use_modulator(injected, 4.0, 0.0, 32'h5EED_0004);
+    frame_first = 0;
+    frame_extra = '{3, 9};
+    ready_mode = READY_ALWAYS;
+    reset_all();
+    write_setting(REG_CTRL, 1);
+    write_setting(REG_DELAY, delay_reset - 2);
+    write_setting(REG_WINDOW, 5);
+    release_mod();
+    shadow_delay = delay_reset;
+    wait_commit(1, 7000);
+    check_calibration("before rst_mod_n", coef, seen);
+
+    // Hold tready low so that a word is presented, then reset the clk_mod side
+    note("rst_mod_n in mid-traffic");
+    ready_mode = READY_LOW;
+    wait_hclk(90);
+    if (m_axis_tvalid !== 1'b1) fail("no word presented before rst_mod_n");
+    @(posedge clk_mod);
+    assert_mod_reset();
+
+    // The hclk side works while rst_mod_n is low
+    ahb_expect(REG_ID, ID_VALUE, "ID during rst_mod_n");
+    ahb_expect(REG_CTRL, 32'd1, "CTRL during rst_mod_n");
+    ahb_expect(REG_DELAY, delay_reset - 2, "DELAY during rst_mod_n");
+    ahb_write(REG_WINDOW, 32'd5);
+    ahb_expect(REG_WINDOW, 32'd5, "WINDOW written during rst_mod_n");
+    wait_hclk(20);
+    ready_mode = READY_ALWAYS;
+    wait_hclk(20);
+    if (stale_allowed) fail("the word presented at rst_mod_n did not complete");
+    wait_hclk(20);
+
+    // Release with a strobe in the first cycle; later strobes are ignored
+    note("release with mod_frame in the first cycle");
+    frame_first = 0;
+    release_mod();
+    wait_cycle(120);
+    check_status(32'd3, 32'hFFFF_FFFF, "after rst_mod_n, calibration enabled again before the first correlation sample");
+    check_coef_zero("after rst_mod_n");
+    wait_cycle(2 * 128 + 120);
+    check_status(32'd3, 32'hFFFF_FFFF, "after rst_mod_n, first window open");
+    if (lock_cycle != 0) fail($sformatf("bench: lock at %0d", lock_cycle));
+
+    // The settings written before the reset still act
+    wait_commit(1, 7000);
+    check_calibration("first window after rst_mod_n (CAL_EN 1, DELAY 2 below reset, WINDOW 5)", coef, seen);
+    differs = coef_history.size() > 1 && shadow_history.size() > 1 && !same_set(coef_history[1], shadow_history[1]);
+    if (!differs) fail($sformatf("DELAY %0d against %0d: the predicted coefficients do not differ, so DELAY is not observed",
+                                 delay_reset - 2, delay_reset));
+    wait_mod_cycles(300);
+    note($sformatf("%0d words in the new stream", words_this_epoch));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // hresetn alone in mid-traffic
+
+  task automatic run_reset_h();
+    int coef [ELEMENTS];
+    int seen;
+    int tag_write;
+    int tag_read;
+    int tag_during;
+    logic [31:0] status;
+    watchdog_ns = 400000.0;
+    use_modulator(injected, 4.0, 0.0, 32'h5EED_0005);
+    frame_first = 0;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    reset_all();
+    write_setting(REG_CTRL, 1);
+    write_setting(REG_WINDOW, 5);
+    release_mod();
+    wait_commit(1, 7000);
+    check_calibration("before hresetn", coef, seen);
+
+    // Reset the hclk side between two correlation samples
+    note("hresetn in mid-traffic");
+    wait_setting_slot();
+    wait_mod_cycles(2);
+    #(hclk_period * 0.3);
+    hresetn = 1'b0;
+    master_enable = 1'b0;
+    ahb_queue.delete();
+    address_valid = 1'b0;
+    data_valid = 1'b0;
+    skip_allowed = 1'b1;
+    skip_limit = MAX_SKIP;
+    stale_allowed = 1'b0;
+    wait_hclk(2);
+    master_enable = 1'b1;
+    tag_during = ahb_post(1'b1, REG_WINDOW, 32'd9);
+    ahb_wait(tag_during);
+    check_shape(tag_during, SHAPE_OKAY, "write during hresetn");
+    wait_hclk(12);
+    if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high during hresetn");
+
+    // Write and read in the first cycle after release
+    master_enable = 1'b0;
+    wait_hclk(1);
+    tag_write = ahb_post(1'b1, REG_DELAY, 32'd40);
+    tag_read = ahb_post(1'b0, REG_DELAY, 32'd0);
+    wait_setting_slot();
+    @(posedge hclk);
+    h_release_request = 1'b1;
+    wait (!h_release_request);
+    reg_ctrl = 0;
+    reg_window = 16;
+    reg_delay = 40;
+    record_settings(effective_sample());
+    ahb_wait(tag_read);
+    check_shape(tag_write, SHAPE_OKAY, "write in the first cycle after hresetn");
+    check_shape(tag_read, SHAPE_READ, "read in the second cycle after hresetn");
+    check_equal(result_rdata[tag_read], 40, "DELAY written in the first cycle after hresetn");
+
+    // Registers back at their reset values
+    ahb_expect(REG_ID, ID_VALUE, "ID after hresetn");
+    ahb_expect(REG_CTRL, 32'd0, "CTRL after hresetn");
+    ahb_expect(REG_WINDOW, 32'd16, "WINDOW after hresetn (a write during reset is not taken)");
+    wait_hclk(60);
+    check_status(32'h0001_0001, 32'hFFFF_FF03, "after hresetn (clk_mod side kept running)");
+
+    // Calibration stopped, coefficients kept, stream resumed
+    note("calibration stopped by the default CAL_EN");
+    wait_mod_cycles(3 * 4096);
+    check_calibration("three windows after hresetn", coef, seen);
+    if (seen != 1) fail($sformatf("WINDOWS %0d three windows after hresetn, expected 1", seen));
+    check_status(32'h0001_0001, 32'hFFFF_FF03, "three windows after hresetn");
+    if (skip_allowed) fail("no word arrived after hresetn");
+    note($sformatf("stream resumed after %0d lost words, %0d words in total", last_skip, words_this_epoch));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Calibration loop from known element errors
+
+  localparam int FIRST_WINDOW = 11;
+  localparam int CAL_WINDOW = 4;
+  localparam int CONVERGE_WINDOWS = 260;
+
+  // Bound on |c_e - mean - target| in Q10 LSB: the integrator's deadband at the
+  // smallest window gain allowed (0.4) plus the coefficient rounding, the loop
+  // settling 1.2% beyond a 0.25-element error, and 1.5 LSB of estimate noise
+  localparam real CONVERGE_BOUND = 15.5 / (64.0 * 0.4) + 0.5 + 0.012 * 256.0 + 1.5;
+
+  task automatic run_calibration();
+    int coef [ELEMENTS];
+    int seen;
+    int held [ELEMENTS];
+    real target [ELEMENTS];
+    real fraction;
+    real worst;
+    real error_now;
+    real coef_mean;
+    real error_mean;
+    int window;
+    watchdog_ns = 8.0e6;
+    use_modulator(injected, 4.0, 0.0, 32'h5EED_0006);
+    frame_first = 0;
+    ready_mode = READY_ALWAYS;
+    error_mean = mean_error(injected);
+    foreach (target[e]) target[e] = -1024.0 * (injected[e] - error_mean);
+    reset_all();
+    write_setting(REG_WINDOW, FIRST_WINDOW);
+    write_setting(REG_CTRL, 1);
+    release_mod();
+
+    // Shorter windows from the second one on
+    wait_cycle(lock_cycle + 2 * 128 + 200);
+    write_setting(REG_WINDOW, CAL_WINDOW);
+
+    // First window: each step against the injected error
+    note($sformatf("first window of %0d samples", 1 << FIRST_WINDOW));
+    wait_commit(1, (1 << FIRST_WINDOW) * 128 + 3000);
+    check_calibration("first window", coef, seen);
+    if (seen != 1) fail($sformatf("first window: WINDOWS reads %0d when the first commit is seen", seen));
+    for (int e = 0; e < ELEMENTS; e++) begin
+      fraction = real'(coef[e]) / (target[e] / 32.0);
+      $display("    element %2d: error %6.3f, target %7.1f, first step %4d, fraction %5.3f", e,
+               injected[e], target[e], coef[e], fraction);
+      if (fraction < 0.4 || fraction > 1.0)
+        fail($sformatf("first window, element %0d: step %0d is %0.3f of (error %0.1f)/32, expected 0.4 to 1.0", e,
+                       coef[e], fraction, target[e]));
+    end
+
+    // Convergence with short windows
+    for (window = 2; window <= CONVERGE_WINDOWS + 1; window++) begin
+      wait_commit(window, 6000);
+      check_calibration($sformatf("window %0d", window), coef, seen);
+      coef_mean = 0.0;
+      foreach (coef[e]) coef_mean += real'(coef[e]) / real'(ELEMENTS);
+      worst = 0.0;
+      foreach (coef[e]) begin
+        error_now = real'(coef[e]) - coef_mean - target[e];
+        if (error_now < 0.0) error_now = -error_now;
+        if (error_now > worst) worst = error_now;
+      end
+      if (window % 25 == 0 || window == CONVERGE_WINDOWS + 1)
+        note($sformatf("window %0d: largest coefficient error %0.2f LSB", window, worst));
+    end
+    if (worst > CONVERGE_BOUND)
+      fail($sformatf("after %0d windows the largest coefficient error is %0.2f LSB, bound %0.2f LSB",
+                     CONVERGE_WINDOWS + 1, worst, CONVERGE_BOUND));
+    foreach (coef[e])
+      $display("    element %2d: coefficient %5d, relative %8.2f, target %7.1f", e, coef[e], real'(coef[e]) - coef_mean, target[e]);
+
+    // Disable in the middle of a window: once the last ended window has committed, nothing moves
+    note("CAL_EN off after convergence");
+    wait_cycle(mod_cycle + 700);
+    write_setting(REG_CTRL, 0);
+    wait_mod_cycles(2 * (1 << CAL_WINDOW) * 128);
+    check_calibration("CAL_EN off", held, seen);
+    if (!prediction_broken && (seen != windows_predicted || commits_resolved != windows_predicted))
+      fail($sformatf("CAL_EN off: WINDOWS %0d, %0d windows ended, %0d commits seen", seen, windows_predicted, commits_resolved));
+    window = seen;
+    wait_mod_cycles(3 * (1 << CAL_WINDOW) * 128);
+    check_calibration("CAL_EN off, three windows later", coef, seen);
+    if (seen != window) fail($sformatf("WINDOWS moved from %0d to %0d with CAL_EN off", window, seen));
+    check_status(32'd1, 32'h0000_0003, "CAL_EN off");
+    foreach (coef[e]) if (coef[e] != held[e]) fail($sformatf("COEF[%0d] moved from %0d to %0d with CAL_EN off", e, held[e], coef[e]));
+
+    // Enable again: a fresh window and no jump
+    note("CAL_EN on again");
+    write_setting(REG_CTRL, 1);
+    window = seen + 1;
+    wait_commit(window, 6000);
+    check_calibration("first window after CAL_EN on again", coef, seen);
+    foreach (coef[e])
+      if (coef[e] - held[e] > 2 || held[e] - coef[e] > 2)
+        fail($sformatf("COEF[%0d] jumped from %0d to %0d in the first window after CAL_EN on again", e, held[e], coef[e]));
+    wait_commit(window + 1, 6000);
+    check_calibration("second window after CAL_EN on again", coef, seen);
+  endtask
