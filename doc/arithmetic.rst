@@ -55,18 +55,20 @@ on 2048 stopband points, stopband from 0.5 minus the passband edge to 0.5 of
 the input rate) and rounds them to 17 fractional bits. The passband edge is
 0.1 of the input rate for HB1 and 0.2 for HB2. The script writes HB1 and every
 legal HB2 length into ``rtl/hb2_coefficients.vh`` as the constant functions
-``hb1_coef(index)`` and ``hb2_coef(taps, index)``. In the 63-tap set the tap
-at offset 19 lies within 0.01 LSB of a rounding tie, so the iteration count
-and the grid are part of the design and must not be changed.
+``hb1_coef(index)`` and ``hb2_coef(taps, index)``. The design uses
+``HB2_TAPS`` = 47. In the 63-tap and 75-tap sets one tap lies within 0.01 LSB
+of a rounding tie, so the iteration count and the grid are part of the design
+and must not be changed. The script checks the HB1 set and the 47-tap and
+63-tap HB2 sets against stored copies on every run.
 
-The taps from the centre outwards (odd offsets only) are:
+The taps of the design from the centre outwards (odd offsets only) are:
 
 =====  ===========================================================================
 set    taps at offsets 0, 1, 3, 5, ...
 =====  ===========================================================================
 HB1    65536, 40113, -9707, 2968, -692, 87
-HB2    65536, 41535, -13355, 7454, -4772, 3201, -2170, 1458, -959, 610, -373, 216,
-(63)   -117, 58, -26, 9, -3
+HB2    65536, 41479, -13193, 7202, -4454, 2846, -1807, 1114, -654, 358, -177, 76,
+(47)   -26
 =====  ===========================================================================
 
 Filter specification
@@ -77,18 +79,20 @@ The chain figures take the output rate fo = 66.67 MS/s and the output
 passband up to 0.4 fo. An alias band is k fo +/- 0.4 fo for k = 1 to 8, and
 its rejection is taken relative to the gain at DC.
 
-=================================================  ===========  =================
-figure                                             requirement  achieved (worst)
-=================================================  ===========  =================
-halfband passband ripple                           0.002 dB     0.00086 dB (HB2 47)
-halfband stopband rejection                        79 dB        80.08 dB (HB2 47)
-chain alias rejection, k = 1 (set by HB2)          80 dB        82.03 dB (HB2 47)
-chain alias rejection, every k                     73 dB        73.97 dB (k = 4)
-chain droop at 0.4 fo (CIC, not compensated)       0.6 dB       0.539 dB
-=================================================  ===========  =================
+=================================================  ===========  ===========  ======================
+figure                                             requirement  at 47 taps   worst legal length
+=================================================  ===========  ===========  ======================
+halfband passband ripple                           0.002 dB     0.00086 dB   0.00086 dB (47)
+halfband stopband rejection                        79 dB        80.08 dB     80.08 dB (47)
+chain alias rejection, k = 1 (set by HB2)          80 dB        82.03 dB     82.03 dB (47)
+chain alias rejection, every k                     73 dB        73.97 dB     73.97 dB (every length)
+chain droop at 0.4 fo (CIC, not compensated)       0.6 dB       0.538 dB     0.539 dB (51)
+=================================================  ===========  ===========  ======================
 
-The k = 4 band lies around a quarter of the input rate, where only the CIC
-rejects, so that figure does not depend on ``HB2_TAPS``.
+The shortest length has the least margin, and it still meets every
+requirement. The worst alias band is k = 4, around a quarter of the input
+rate, where only the CIC rejects, so that figure does not depend on
+``HB2_TAPS``.
 
 ======  ==============  ===============  ==================
 set     ripple (dB)     rejection (dB)   k = 1 alias (dB)
@@ -145,12 +149,12 @@ Aligned interval and DELAY
 The delay line returns the raw captured select vectors of input cycles
 F + 2m - DELAY and F + 2m - DELAY + 1 when output sample m is produced. DELAY
 is chosen to put the largest share rho of the cascade's impulse response (from
-x to o, normalised to a sum of 1) into those 16 samples. At 63 taps the best
-DELAY is 35, the reset value, and rho is 0.8183.
+x to o, normalised to a sum of 1) into those 16 samples. At 47 taps the best
+DELAY is 27, the reset value, and rho is 0.8179.
 
 ======  ======  ======  ======  ======  ======  ======  ======
-DELAY   32      33      34      35      36      37      38
-rho     -0.108  -0.019  0.422   0.818   0.712   0.231   -0.097
+DELAY   24      25      26      27      28      29      30
+rho     -0.106  -0.018  0.421   0.818   0.712   0.231   -0.096
 ======  ======  ======  ======  ======  ======  ======  ======
 
 The loop gain is proportional to rho, so you must keep DELAY within one cycle
@@ -164,6 +168,9 @@ HB2_TAPS   47    51    55    59    63    67    71    75    79
 DELAY      27    29    31    33    35    37    39    41    43
 rho        .818  .818  .818  .818  .818  .818  .818  .818  .819
 =========  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+At a DELAY of 27, every other legal length has a rho of magnitude below 0.03,
+so DELAY must be set again whenever ``HB2_TAPS`` changes.
 
 Correlation and energy
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -242,20 +249,21 @@ coefficient past its target and the loop's speed and deadband are known
 within a factor of 2.5. The table compares the shift of 28, which the estimator uses, with the
 shift of 32 that a first derivation gave. The
 measured figures are the fitted gain of each of nine cases (three error
-patterns, three input levels) over one window of 2^10 samples.
+patterns, three input levels) over one window of 2^10 samples, at 47 taps
+with DELAY 27 (rho = 0.8179).
 
 ======  ===================  ==================  ================
 shift   G from the formula   G measured (fit)    within 0.4..1.0
 ======  ===================  ==================  ================
-32      0.027 .. 0.055       0.039 .. 0.054      no
-28      0.436 .. 0.873       0.621 .. 0.861      yes
+32      0.027 .. 0.055       0.038 .. 0.054      no
+28      0.436 .. 0.872       0.607 .. 0.870      yes
 ======  ===================  ==================  ================
 
 With the shift of 32 the gain is 16 times too small, because it leaves out
 the factor 16 of ``u_e``. ``RoundShift(D_e, 28)`` puts it into the required
-range, and no width in the tables changes with it. Single elements of a single window spread further
-(0.29 to 1.09 at 2^10 samples) because the other elements' uses leak into the
-sums, and the spread shrinks as the window grows.
+range, and no width in the tables changes with it. Single elements of a
+single window spread further (0.39 to 1.17 at 2^10 samples) because the other
+elements' uses leak into the sums, and the spread shrinks as the window grows.
 
 Closed-loop update and error bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -278,24 +286,26 @@ With the shift of 28 (G_min = 0.436) B is 1.06 LSB, about 0.1% of an element.
 With the shift of 32 (G_min = 0.027) it is 9.4 LSB. The modulator adds a
 small term of its own: an element error reaches the output one and two
 samples after the select (``2 z^-1 - z^-2`` in the behavioural model), so its
-share of the aligned interval is 0.8265 against 0.8183 for the correction.
-The loop then settles 1.0% beyond the error, which is 0.32 LSB for a 3% error.
+share of the aligned interval is 0.8261 against 0.8179 for the correction
+at 47 taps. The loop then settles 1.0% beyond the error, which is 0.32 LSB
+for a 3% error.
 
-The model shows the loop from known errors at a quiet input (mid-scale plus a
-0.001-element sine). The residual is the largest of the 16 elements after each
-window, and the bound in the table includes the loop bias for the largest
-error. With the shift of 28 the residual first falls below the bound after
-about 160 windows, and then stays within 2 LSB, the rest being signal noise.
-With the shift of 32 the same windows remove only a quarter of the error.
+The model shows the loop at 47 taps from known errors at a quiet input
+(mid-scale plus a 0.001-element sine). The residual is the largest of the 16
+elements after each window, and the bound in the table includes the loop
+bias for the largest error. With the shift of 28 the residual first falls
+below the bound after 140 to 166 windows, and then stays within 2 LSB, the
+rest being signal noise. With the shift of 32 the same windows remove only a
+quarter of the error.
 
 ==========  ===  =======  ===========  ========================  ====================
 errors      k    shift    bound (LSB)  first below the bound     largest after (LSB)
 ==========  ===  =======  ===========  ========================  ====================
-+/-3%       5    28       1.38         window 162                1.67
-+/-1%       5    28       1.16         window 162                1.30
-+/-3%       4    28       1.38         window 157                1.96
-+/-1%       4    28       1.16         window 162                1.76
-+/-3%       5    32       9.70         about 990 (extrapolated)
++/-3%       5    28       1.38         window 154                1.34
++/-1%       5    28       1.16         window 164                1.37
++/-3%       4    28       1.38         window 166                1.73
++/-1%       4    28       1.16         window 140                1.37
++/-3%       5    32       9.70         about 980 (extrapolated)
 ==========  ===  =======  ===========  ========================  ====================
 
 Estimate noise
@@ -304,23 +314,23 @@ Estimate noise
 Any signal at the output, its mean included, adds to ``C_e`` a term that is
 uncorrelated with ``u_e`` but not zero in a finite window. With a near
 full-scale sine (4 elements rms) and no element errors, the spread of ``r_e``
-follows the 1/sqrt(N) law to within 20% from k = 10 to 14:
+at 47 taps follows the 1/sqrt(N) law to within 24% from k = 10 to 14:
 
 ====  ================================  ================================
 k     std r_e, shift 32 (Q10 LSB)       std r_e, shift 28 (Q10 LSB)
 ====  ================================  ================================
-10    49.6                              794
-12    21.7                              347
-14    9.2                               147
-16    5.5 (extrapolated)                88 (extrapolated)
-20    1.4 (extrapolated)                22 (extrapolated)
+10    51.7                              827
+12    29.4                              470
+14    17.9                              286
+16    7.2 (extrapolated)                115 (extrapolated)
+20    1.8 (extrapolated)                29 (extrapolated)
 ====  ================================  ================================
 
 With the 1/32 step, the first window after enable moves a coefficient by
-only 1/32 of this spread (2.7 LSB at k = 16 with the shift of 28), where a
-first window that took the whole raw estimate would move it by 88 LSB. In
+only 1/32 of this spread (3.6 LSB at k = 16 with the shift of 28), where a
+first window that took the whole raw estimate would move it by 115 LSB. In
 steady state the coefficients scatter by about ``std(r_e) / 32 / sqrt(G / 16)``,
-which is 3.4 LSB rms at k = 20 with the shift of 28 for this input. A quiet
+which is 4.5 LSB rms at k = 20 with the shift of 28 for this input. A quiet
 input and long windows give the most accurate coefficients.
 
 Model and scripts
@@ -339,7 +349,10 @@ modulator is a second-order 17-level loop with element weights ``1 + d_e``
 and random selection from a per-lane xorshift64 register.
 
 Every figure above comes from one of these commands, run from the repository
-root. Each takes seconds and prints its table as it goes.
+root. Each takes seconds and prints its table as it goes. The model's
+defaults are the design's ``HB2_TAPS`` = 47 and DELAY 27. With ``--taps N``
+the studies take another legal length and align at its best DELAY,
+(N + 7) / 2.
 
 =============================================  ===============================================
 figures                                        command

@@ -5,9 +5,11 @@ Lugworm-DEC has 16 scan chains, each within one clock domain (clk_mod or
 hclk). Shift runs on ``scan_clk``, and capture runs at speed on the
 functional clocks. A clock controller at the root of each domain gives the
 capture pulses, first two clk_mod pulses and then two hclk pulses. The chain
-lengths come from the scan insertion report. With about 7,500 scan flops
-(estimate) a chain holds about 470 flops, so a load takes about 470
-``scan_clk`` periods (19 us at 25 MHz).
+lengths come from the scan insertion report. In the first placement
+(``HB2_TAPS`` = 63) the chains held 9,088 flops, 562 to 566 in each of the
+15 clk_mod chains and 627 in the hclk chain. A load therefore takes about
+630 ``scan_clk`` periods (25 us at 25 MHz). The hclk chain does not depend
+on ``HB2_TAPS``.
 
 .. list-table::
    :header-rows: 1

@@ -95,8 +95,9 @@ fix is part of the specification.
        ``HB2_TAPS``, and tied pins share tie cells within a fanout of 8. If
        the count stays off, the planned size is corrected and recorded, and
        no function is cut.
-     - first synthesis, cell count by unit and the chosen ``HB2_TAPS`` in
-       ``runs/``
+     - ``runs/synth-1.rst``: 54,135 cells at 63 taps, so
+       ``HB2_TAPS`` is set to 47 and the planned size is corrected to the
+       second synthesis at 47 taps, 52,409 cells
    * - 9
      - The modulator bus is source-synchronous but was budgeted from the
        mean register clock. With about 2.65 ns of insertion, the pin
@@ -136,7 +137,9 @@ fix is part of the specification.
        ``u_occ_mod``, and the capture protocol gives the order.
      - ``scripts/occ_pulse``
 
-Rows 3, 5 and 8 are covered by later runs: the final-netlist run of
-``scripts/occ_pulse`` in ``make signoff``, ``scripts/clock_report.tcl``
-after clock tree synthesis, and the first synthesis recorded in ``runs/``.
-They stay open until those runs pass.
+Rows 3 and 5 are covered by later runs: the final-netlist run of
+``scripts/occ_pulse`` in ``make signoff`` and ``scripts/clock_report.tcl``
+after clock tree synthesis. They stay open until those runs pass. Row 8 is
+closed by the first synthesis (``runs/synth-1.rst``), which counted 54,135
+cells against 32,000 at 63 taps and set ``HB2_TAPS`` to 47, and by the second,
+at 47 taps, whose 52,409 cells are the corrected planned size.

@@ -4,9 +4,11 @@ Integration notes
 Lugworm-DEC is one hard macro (``lugworm_dec``) in IHP SG13G2, placed as a
 6:1 strip between the modulator to the south and the fabric to the north.
 The receiver SoC carries two copies, one for each of the I and Q
-converters. The outline is about 3,990 x 665 um of core (estimate) and is
-fixed from the first synthesis at RTL freeze. Everything seen at the ports
-is specified in Interface.
+converters. The core was planned at about 3,990 x 665 um, and the flow
+derives it from the synthesised netlist at 52% utilization and 6:1. The
+first synthesis (``HB2_TAPS`` = 63) gave 4,128 x 688 um. The outline is
+fixed from the synthesis at 47 taps, which is recorded in ``runs/``, at RTL
+freeze. Everything seen at the ports is specified in Interface.
 
 
 Hand-off views

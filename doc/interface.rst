@@ -263,8 +263,10 @@ as 0, and writes to them are ignored.
      - RW
      - 7:0
      - DELAY
-     - 35
-     - alignment of the raw vectors, a write of 0 is stored as 1
+     - 27
+     - alignment of the raw vectors, a write of 0 is stored as 1. The reset
+       value is (``HB2_TAPS`` + 7) / 2, the best alignment for the
+       design's 47 taps
    * - 0x00C
      - WINDOW
      - RW
@@ -286,7 +288,7 @@ as 0, and writes to them are ignored.
      - 1
      - CAL_RUNNING
      - 0
-     - a window is open, or its update is not yet committed
+     - the calibration loop is enabled (its clk_mod copy of CAL_EN)
    * -
      -
      -
@@ -414,7 +416,7 @@ and the two can be released in either order.
    * - settings in use on the clk_mod side
      - the previous ones while ``hresetn`` is low, then the reset values
        (CAL_EN 0 drops an open window)
-     - reset values (0, 35, 16) from release until the registers' values
+     - reset values (0, 27, 16) from release until the registers' values
        arrive
    * - filters, coefficients, lock
      - keep running

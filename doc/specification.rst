@@ -72,73 +72,114 @@ every window, the first after enable included.
 Units and size
 --------------
 
-The cell counts below are estimates. The first synthesis counts the cells by
-unit and is recorded in ``runs/``. ``HB2_TAPS`` (4q+3 taps, 47 to 79 accepted,
-63 planned) is then set within its range to come nearest the planned 32,000
-cells. HB2 scales at about 120 cells a tap, so 47 taps give about 33,000. If
-the count is still off, the planned size is corrected and recorded, and no
-function is cut and no logic added. Tied macro pins (BIST, ``*_DLY``, unused
-masks) share tie cells within a fanout of 8, and tie cells and buffers are
-counted apart.
+The plan put the block at about 32,000 cells, and the unit estimates added
+up to 34,900 at ``HB2_TAPS`` = 63. The first synthesis, at 63 taps
+(``runs/synth-1.rst``), counted 54,135 cells. Cells here are flops and
+logic. Buffers (2,621) and tie cells (27) are counted apart, and tied macro
+pins share tie cells within a fanout of 8. The count for each unit is below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 22 42 18 18
 
    * - Unit (instance)
      - Function
-     - Cells (estimate)
+     - Cells (plan estimate)
+     - Cells (first synthesis, 63 taps)
    * - ``mod_capture`` (``u_capture``)
      - registers ``mod_sel`` and ``mod_frame`` at the pins, sample tag and lock
      - 400
+     - 161
    * - ``corr_tree`` x8 (``g_tree[p].u_tree``)
      - correction of phase p, active coefficient set and a shadow set
      - 8 x 1,600
+     - 8 x 2,843
    * - ``coef_bcast`` (``u_bcast``)
      - serial load of the shadow sets, commit through equal-depth pipelines
      - 300
+     - 180
    * - ``cic_dec4`` (``u_cic``)
      - CIC, order 4, decimation 4, 8 samples in and 2 out per cycle
      - 2,500
+     - 4,060
    * - ``hb1_dec2`` (``u_hb1``)
      - halfband, 19 taps, decimation 2
      - 2,500
+     - 4,645
    * - ``hb2_dec2`` (``u_hb2``)
      - halfband, ``HB2_TAPS`` taps, decimation 2, multiplierless constants
-     - 7,500 at 63 taps
+     - 7,500
+     - 10,804
    * - ``out_pack`` (``u_pack``)
      - rounding, saturation to 16 bits, four samples per word
      - 400
+     - 345
    * - ``dly_line`` (``u_dly``)
      - raw select vectors delayed by 1 to 255 cycles in four 256x32 macros
      - 400
+     - 202
    * - ``use_count`` (``u_use_count``)
      - mean-removed use counts of one output interval in 64
      - 600
+     - 1,995
    * - ``correlator`` (``u_correlator``)
      - read-modify-write accumulation in the bank macro
      - 1,500
-   * - ``estimator`` (in ``u_correlator``)
+     - 1,736
+   * - ``estimator`` (``u_estimator``)
      - coefficient update once per window
      - 3,000
+     - 3,462
    * - ``async_fifo`` (``u_fifo``)
      - 256 words of 64 bits in two 256x32 macros, Gray pointers
      - 600
+     - 980
    * - ``axis_out`` (``u_axis``)
      - AXI4-Stream master, registered outputs, two-entry skid buffer
      - 300
+     - 261
    * - ``ahb_regs`` (``u_regs``)
      - AHB-Lite slave and register file
      - 1,500
-   * - ``cfg_sync``, ``stat_sync``
+     - 511
+   * - ``cfg_sync``, ``stat_sync`` (``u_cfg_sync``, ``u_stat_sync``)
      - handshake crossings for settings and status
      - 500
+     - 183 + 1,807
    * - ``occ`` x2 (``u_occ_mod``, ``u_occ_h``)
      - on-chip clock controllers
      - 100
-   * - total at 63 taps
+     - 27 + 32
+   * - total
      -
      - 34,900
+     - 54,135 (9,248 flops)
+
+The correction trees, HB1, the CIC, ``use_count`` and ``stat_sync`` account
+for most of the difference. HB2 is the only unit whose size the plan leaves
+open (4q+3 taps, 47 to 79 accepted), and it took about 170 cells a tap.
+``HB2_TAPS`` is set to 47, the shortest legal length, because it comes
+nearest 32,000. The 47-tap set still meets the filter specification in
+Calibration and filter arithmetic, the throughput does not change, and the
+group delay falls by 8 cycles. The other units alone count 43,331 cells, so
+no legal length reaches 32,000. The planned size is corrected to the count
+of the second synthesis, at 47 taps, and no function is cut and no logic
+added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Size
+     - Cells
+   * - plan
+     - 32,000
+   * - unit estimates, 63 taps
+     - 34,900
+   * - first synthesis, 63 taps
+     - 54,135
+   * - **planned size, corrected:** second synthesis, 47 taps (``runs/synth-1.rst``)
+     - **52,409**
 
 The design holds seven macros. Their sizes are those of the kit's LEF views.
 
@@ -200,22 +241,29 @@ assume it. The register counts below are first estimates.
    * - HB1 (19 taps at 2 samples a cycle)
      - 4.5
      - 3
-   * - HB2 (63 taps at 1 sample a cycle, 79 taps: 39)
-     - 31
+   * - HB2 (47 taps at 1 sample a cycle, 79 taps: 39)
+     - 23
      - 4
    * - rounding, packing (fourth sample of a word), FIFO write
      - 0
      - 8
-   * - total at 63 taps (79 taps)
-     - 36.25 (44.25)
-     - 21, so 57 (65) of 72
+   * - total at 47 taps (79 taps)
+     - 28.25 (44.25)
+     - 21, so 49 (65) of 72
+
+In the model's impulse case at 47 taps (``tests/cases/impulse``), the
+output sample that holds the largest tap of the response has its last input
+cycle, F + 2m + 1, 27.00 cycles after the impulse cycle. The group delay in
+the table counts from the impulse's phase to the centre of the response,
+while the output samples fall on a grid of two cycles, so the two figures
+differ by 1.25 cycles.
 
 Three extra wire stages at 79 taps would give about 68 cycles, so the margin
 is small at the long end of the range. The testbench measures the impulse at
 ``m_axis_tdata`` and prints ``FIGURE latency_cycles`` in clk_mod cycles. That
 figure also contains the FIFO crossing and the output stage (about 10
-clk_mod cycles, estimate), so it bounds the latency from above. At 63 taps it
-comes to about 67 cycles (estimate). A longer HB2 must keep this measured
+clk_mod cycles, estimate), so it bounds the latency from above. At 47 taps it
+comes to about 59 cycles (estimate). A longer HB2 must keep this measured
 figure within 72 cycles as well.
 
 
@@ -349,8 +397,11 @@ the north. Its area is the cell area plus the macro area at 52% starting
 utilization. The macro area is 6 x 702.83 x 136.97 + 784.48 x 64.36 =
 628,100 um2. With about 750,000 um2 of cells (34,900 cells with 7,500 scan
 flops, estimate) the core is (750,000 + 628,100) / 0.52 = 2,650,000 um2, so
-3,988 x 665 um (about 3,990 x 665 um). These sizes are first estimates, and
-the outline is fixed from the first synthesis at RTL freeze.
+3,988 x 665 um (about 3,990 x 665 um). The flow computes the outline in the
+same way from the synthesised netlist. The first synthesis (63 taps) gave
+856,148 um2 of cells, synthesis buffers left out, and a core of
+4,128 x 688 um. The outline is fixed from the synthesis at 47 taps, which
+is recorded in ``runs/``, at RTL freeze.
 
 The macros lie flush with the long edges with their signal pins facing the
 logic. The kit's macros have every signal pin on the edge at y = 0, so the

@@ -61,12 +61,14 @@ def main():
     args = parser.parse_args()
     mean = 8.0
 
+    # Align at the best DELAY of the length under study
+    delay = (args.taps + 7) // 2
     index, response = cascade_response(args.taps)
-    rho = share(index, response, lm.DELAY_RESET)
-    rho_loop = loop_share(index, response, lm.DELAY_RESET)
+    rho = share(index, response, delay)
+    rho_loop = loop_share(index, response, delay)
     print("rho %.4f, rho through the modulator loop %.4f" % (rho, rho_loop))
     print("Closed loop, window 2^%d, %d windows, input %.1f + %.3f sin elements, %d taps, DELAY %d"
-          % (args.k, args.windows, mean, args.amplitude, args.taps, lm.DELAY_RESET))
+          % (args.k, args.windows, mean, args.amplitude, args.taps, delay))
 
     shifts = st.SHIFTS
     status = 0
@@ -82,7 +84,7 @@ def main():
         bounds = {}
         for shift in shifts:
             print("  running the model with RoundShift(D_e, %d)" % shift)
-            model = lm.Lugworm(args.taps, cal_enable=True, window=args.k, shift=shift)
+            model = lm.Lugworm(args.taps, delay=delay, cal_enable=True, window=args.k, shift=shift)
             worst[shift] = residuals(model.run(stream, frame)["windows"], mismatch).max(axis=1)
             g_min = rho * G_MIN_FACTOR * 2.0 ** (28 - shift)
             deadband = 15.5 / (64.0 * g_min)

@@ -19,14 +19,16 @@ HB2_LENGTHS = list(range(47, 80, 4))
 CIC_TAPS = [1, 4, 10, 20, 31, 40, 44, 40, 31, 20, 10, 4, 1]
 
 # Lawson's iteration is stopped at a fixed count on a fixed grid. The 63-tap
-# set has one tap (offset 19) within 0.01 LSB of a rounding tie, so both
-# numbers are part of the design and must not be changed.
+# and 75-tap sets each have one tap (offsets 19 and 29) within 0.01 LSB of a
+# rounding tie, so both numbers are part of the design and must not be changed.
 GRID = 2048
 ITERATIONS = 50
 
-# Sets published in the arithmetic specification, checked on every run
+# Reference sets, checked on every run
 PUBLISHED = {
     19: [65536, 40113, 0, -9707, 0, 2968, 0, -692, 0, 87],
+    47: [65536, 41479, 0, -13193, 0, 7202, 0, -4454, 0, 2846, 0, -1807, 0,
+         1114, 0, -654, 0, 358, 0, -177, 0, 76, 0, -26],
     63: [65536, 41535, 0, -13355, 0, 7454, 0, -4772, 0, 3201, 0, -2170, 0,
          1458, 0, -959, 0, 610, 0, -373, 0, 216, 0, -117, 0, 58, 0, -26, 0,
          9, 0, -3],

@@ -20,7 +20,7 @@ LOCK = 10
 BATCH = 4096
 
 
-def products(samples, taps, mean, amplitude, seed):
+def products(samples, taps, delay, mean, amplitude, seed):
     """u_e * o and u_e^2 for every correlation sample, no element errors."""
     span = st.span_cycles(taps)
     correlation = np.zeros((samples, lm.ELEMENTS), dtype=np.int64)
@@ -33,7 +33,7 @@ def products(samples, taps, mean, amplitude, seed):
         modulator = lm.Modulator(None, seed=seed + first, lanes=BATCH)
         sel = st.simulate_segments(modulator, level, ends - span, span)
         o = st.segment_outputs(sel, [0] * lm.ELEMENTS, taps)
-        u = st.segment_counts(sel, lm.DELAY_RESET)
+        u = st.segment_counts(sel, delay)
         correlation[first:first + BATCH] = u * o[:, None]
         energy[first:first + BATCH] = u * u
     return correlation, energy
@@ -48,11 +48,14 @@ def main():
     mean = 8.0
     print("Raw estimate spread, no element errors, input %.1f + %.2f sin elements "
           "(%.2f rms), %d taps" % (mean, args.amplitude, args.amplitude / np.sqrt(2.0), args.taps))
-    correlation, energy = products(args.samples, args.taps, mean, args.amplitude, 0x3000)
+
+    # Align at the best DELAY of the length under study
+    delay = (args.taps + 7) // 2
+    correlation, energy = products(args.samples, args.taps, delay, mean, args.amplitude, 0x3000)
 
     # Take the middle of E_e / 2^L_e for the loop gain
     zero = [0] * lm.ELEMENTS
-    rho = share(*cascade_response(args.taps), lm.DELAY_RESET)
+    rho = share(*cascade_response(args.taps), delay)
     for shift in st.SHIFTS:
         gain = rho * 0.75 * 16.0 / 15.0 * 2.0 ** (28 - shift)
         print("")

@@ -155,9 +155,10 @@ def main():
     check("RoundUp hand cases", all(lm.round_up(v, s) == want for v, s, want in ROUND_UP_CASES))
 
     # Filters
-    check("published coefficient sets reproduced",
+    check("reference coefficient sets reproduced",
           design_filters.hb1_coefficients()[9:] == design_filters.PUBLISHED[19]
-          and design_filters.hb2_coefficients(63)[31:] == design_filters.PUBLISHED[63])
+          and all(design_filters.hb2_coefficients(taps)[(taps - 1) // 2:] == design_filters.PUBLISHED[taps]
+                  for taps in (47, 63)))
     for taps in (47, 63, 79):
         check("chain = numpy.convolve, HB2 %d taps, random c_e" % taps,
               filters_ok(taps, design_filters.hb2_coefficients(taps)))
@@ -166,8 +167,9 @@ def main():
     frame = np.zeros(len(sel), dtype=bool)
     frame[3] = True
     frame[15::12] = True
-    got = lm.Lugworm(63).run(sel, frame)
-    want = direct_samples(sel, 3, design_filters.hb1_coefficients(), design_filters.hb2_coefficients(63))
+    got = lm.Lugworm(lm.HB2_TAPS).run(sel, frame)
+    want = direct_samples(sel, 3, design_filters.hb1_coefficients(),
+                          design_filters.hb2_coefficients(lm.HB2_TAPS))
     check("full model = direct equations (300 cycles, lock at 3)", got["samples"] == want,
           "%d samples" % len(want))
 
@@ -177,17 +179,17 @@ def main():
     check("words pack o[4w] in bits 15:0", packed and len(got["words"]) == len(want) // 4)
     only_first = np.zeros(len(sel), dtype=bool)
     only_first[3] = True
-    check("later strobes change nothing", lm.Lugworm(63).run(sel, only_first)["words"] == got["words"])
-    check("no strobe, no words", lm.Lugworm(63).run(sel, np.zeros(len(sel), bool))["words"] == [])
+    check("later strobes change nothing", lm.Lugworm(lm.HB2_TAPS).run(sel, only_first)["words"] == got["words"])
+    check("no strobe, no words", lm.Lugworm(lm.HB2_TAPS).run(sel, np.zeros(len(sel), bool))["words"] == [])
 
     # Calibration commits reach the datapath at the modelled cycle
     sel = random_stream(4800, 9)
     frame = np.zeros(len(sel), dtype=bool)
     frame[4] = True
-    result = lm.Lugworm(63, cal_enable=True, window=4).run(sel, frame)
+    result = lm.Lugworm(lm.HB2_TAPS, cal_enable=True, window=4).run(sel, frame)
     commits = [(w["commit"], w["coefficients"]) for w in result["windows"] if w["commit"] < len(sel)]
     want = direct_samples(sel, 4, design_filters.hb1_coefficients(),
-                          design_filters.hb2_coefficients(63), commits)
+                          design_filters.hb2_coefficients(lm.HB2_TAPS), commits)
     changed = sum(1 for _, c in commits if any(c))
     check("calibrating model = direct equations with its commits", result["samples"] == want,
           "%d commits, %d nonzero sets" % (len(commits), changed))
@@ -205,13 +207,13 @@ def main():
     modulator = lm.Modulator(np.linspace(-0.02, 0.02, 16), seed=3, lanes=20)
     ms = lm.CORRELATION_FIRST + lm.CORRELATION_PERIOD * np.arange(20)
     ends = 6 + 2 * ms + 2
-    span = st.span_cycles(63)
+    span = st.span_cycles(lm.HB2_TAPS)
     segments = st.simulate_segments(modulator, st.sine_level(8.0, 2.0, 97.0), ends - span, span)
     stream = st.sparse_stream(segments, ends, int(ends[-1]) + 1)
     frame = np.zeros(len(stream), dtype=bool)
     frame[6] = True
-    result = lm.Lugworm(63, cal_enable=True, window=4).run(stream, frame)
-    o_short = st.segment_outputs(segments, [0] * 16, 63).tolist()
+    result = lm.Lugworm(lm.HB2_TAPS, cal_enable=True, window=4).run(stream, frame)
+    o_short = st.segment_outputs(segments, [0] * 16, lm.HB2_TAPS).tolist()
     u_short = st.segment_counts(segments, lm.DELAY_RESET).tolist()
     o_model = [result["correlation"][m][0] for m in ms[:16]]
     u_model = [list(result["correlation"][m][1]) for m in ms[:16]]
@@ -229,7 +231,7 @@ def main():
     marked[lock + 256 - lm.DELAY_RESET + 1, 6, 12] = 1
     frame = np.zeros(700, dtype=bool)
     frame[lock] = True
-    result = lm.Lugworm(63, cal_enable=True, window=4).run(marked, frame)
+    result = lm.Lugworm(lm.HB2_TAPS, cal_enable=True, window=4).run(marked, frame)
     u = result["correlation"][128][1]
     # Counts: elements 0..7 use 16, element 12 uses 1, total 129
     check("aligned interval is F+2m-DELAY and the next cycle",
@@ -241,9 +243,9 @@ def main():
     print("Negative checks (each must fail):")
     wrong = [
         ("RoundShift with ties rounded up", not rounding_ok(round_half_up)),
-        ("HB2 63-tap set with tap 12 off by one",
-         not filters_ok(63, [v + (1 if i == 12 else 0)
-                             for i, v in enumerate(design_filters.hb2_coefficients(63))])),
+        ("HB2 %d-tap set with tap 12 off by one" % lm.HB2_TAPS,
+         not filters_ok(lm.HB2_TAPS, [v + (1 if i == 12 else 0)
+                                      for i, v in enumerate(design_filters.hb2_coefficients(lm.HB2_TAPS))])),
         ("estimator with RoundShift(D_e, 27)",
          not estimator_ok(lambda c, e, s: lm.estimate(c, e, s, lm.NORMALISE_SHIFT - 1))[0]),
     ]

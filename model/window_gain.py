@@ -51,8 +51,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--k", type=int, default=10)
     parser.add_argument("--taps", type=int, default=lm.HB2_TAPS)
-    parser.add_argument("--delay", type=int, default=lm.DELAY_RESET)
+    parser.add_argument("--delay", type=int)
     args = parser.parse_args()
+
+    # Align at the best DELAY of the length unless told otherwise
+    if args.delay is None:
+        args.delay = (args.taps + 7) // 2
     shifts = st.SHIFTS
 
     index, response = cascade_response(args.taps)

@@ -41,7 +41,12 @@ module out_pack (
         end else begin
             wr_en <= o_valid && lane == 2'd3;
             if (o_valid)
-                wr_data[16*lane +: 16] <= o_sample;
+                case (lane)
+                    2'd0: wr_data[15:0] <= o_sample;
+                    2'd1: wr_data[31:16] <= o_sample;
+                    2'd2: wr_data[47:32] <= o_sample;
+                    default: wr_data[63:48] <= o_sample;
+                endcase
         end
 
 endmodule
