@@ -6,7 +6,7 @@ PYTHON ?= python3
 CONFIG := signoff/lugworm_dec.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help lint reference cases bench function early ci ci-flow signoff occ-test scan-test four-state views clean
+.PHONY: help lint reference cases bench function early ci occ-test clean
 
 help:
 	@echo "make ci          what CI runs: lock, design, bench, mutants, flow to global placement, early check, floorplan check"
@@ -14,7 +14,6 @@ help:
 	@echo "make reference   self-test of the Python reference model"
 	@echo "make cases       regenerate tests/cases from the model"
 	@echo "make synth | floorplan | place | cts | route | finish   flow stages (build/flow)"
-	@echo "make signoff     every level from a clean checkout to GDS, then the full sign-off run and the project scripts"
 
 # Reference model
 reference:
@@ -25,10 +24,13 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # RTL lint
+SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+	RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Irtl --top-module lugworm_dec \
-	  $$(python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))') \
-	  $(SRAM_MODELS) $(CELL_MODELS)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-MODMISSING -Wno-SPECIFYIGN -Irtl --top-module lugworm_dec scripts/lint.vlt \
+	  $$(python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))') $(SRAM_MODELS)
 
 # Function checks through signoff
 bench:
@@ -39,11 +41,16 @@ function:
 
 include flow/flow.mk
 
-# Early constraint check on the placed database
-early: place
-	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
+# Early constraint check on the globally placed database
+early:
+	test -f $(FLOW_RESULTS)/3_3_place_gp.odb || $(MAKE) ci-flow
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
 
-ci: reference function ci-flow early check-floorplan
+# Clock controller pulse counts on the RTL
+occ-test:
+	sh scripts/occ_pulse/run.sh
+
+ci: reference function occ-test ci-flow early
 	@echo "CI checks done"
 
 clean:

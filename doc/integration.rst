@@ -14,8 +14,9 @@ freeze. Everything seen at the ports is specified in Interface.
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database into
-``build/views/``.
+The views below are written from the routed database into
+``build/views/``. The block has not been routed yet, so none of them
+exists so far and the table lists what the hand-off will contain.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +129,6 @@ contains the port paths only. The internal paths are closed at block level.
 Sign-off status
 ---------------
 
-The block is not signed off yet. The runs and their figures are recorded in
-``runs/`` as they are made, and every target not yet met stands in
-``signoff/pending`` with its figure. This section will give the result of
-the ``make signoff`` run that signs the block off.
+The block is not signed off. It has been taken through placement, and the
+runs and their figures are recorded in ``runs/``. Every target not yet met
+stands in ``signoff/pending`` with its figure.
