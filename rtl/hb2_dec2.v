@@ -211,7 +211,7 @@ module hb2_dec2 #(
     localparam [WIDTH-1:0] EARLY_OFFSET = sign_offset(0);
     localparam [WIDTH-1:0] LATE_OFFSET = sign_offset(1);
 
-    // Input register; the unit is placed away from the first halfband
+    // Register the input, because the unit is placed away from the first halfband
     reg [19:0] u_q;
     reg [7:0]  tag_0;
 

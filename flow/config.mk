@@ -1,0 +1,79 @@
+# Lugworm-DEC flow settings
+
+export DESIGN_NAME = lugworm_dec
+export DESIGN_NICKNAME = lugworm_dec
+export PLATFORM = ihp-sg13g2
+
+export LUGWORM_ROOT := $(realpath $(dir $(DESIGN_CONFIG))/..)
+export LUGWORM_SCRIPTS = $(LUGWORM_ROOT)/flow/scripts
+export LUGWORM_SDC_DIR = $(LUGWORM_ROOT)/flow/sdc
+
+# Sources and constraints
+export VERILOG_FILES = $(sort $(wildcard $(LUGWORM_ROOT)/rtl/*.v))
+export VERILOG_INCLUDE_DIRS = $(LUGWORM_ROOT)/rtl
+export SDC_FILE = $(LUGWORM_SDC_DIR)/flow.sdc
+
+# SRAM macros from the PDK, with slow and fast views for the two corners
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# Synthesis: keep every module, so that cells carry their unit's name, and map
+# with the area script, whose logic is faster on this kit than the speed script's
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+
+# Floorplan: outline from the netlist, pins and scan flops by script
+export LUGWORM_UTILIZATION = 0.52
+export LUGWORM_ASPECT = 6
+export PRE_FLOORPLAN_TCL = $(LUGWORM_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL = $(LUGWORM_SCRIPTS)/scan_replace.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(LUGWORM_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(LUGWORM_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Macros in two rows along the long edges, pins after them
+export LUGWORM_MACRO_CHANNEL = 40
+export LUGWORM_MACRO_HALO = 10
+export LUGWORM_FIFO_GAP = 280
+export MACRO_PLACEMENT_TCL = $(LUGWORM_SCRIPTS)/macro_place.tcl
+export MACRO_PLACE_HALO = 40 40
+export POST_MACRO_PLACE_TCL = $(LUGWORM_SCRIPTS)/io_pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# Power grid
+export PDN_TCL = $(LUGWORM_SCRIPTS)/pdn.tcl
+
+# Placement: chains stitched after global placement, setup repaired after
+# legalisation
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export LUGWORM_SCAN_CHAINS = 16
+export POST_GLOBAL_PLACE_TCL = $(LUGWORM_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(LUGWORM_SCRIPTS)/place_repair.tcl
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# Repair capacitance with a margin: an SRAM output was left 2% over its own
+# 64 fF limit without one
+export CAP_MARGIN = 10
+
+# Clock tree: the fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(LUGWORM_SCRIPTS)/global_route_layers.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,51 @@
+Runs
+====
+
+Each run below decided something about the flow or the design, and has a record of its own.
+WNS and TNS are setup figures at the slow corner (1.08 V, 125 C) in functional mode, the worse
+of clk_mod and hclk, with scan flops, 5% derates and the setup uncertainties. Hold is the
+flow's own figure over both corners with ideal clocks, before hold repair. Overflow is the
+final global-placement overflow, and area the standard-cell area (macros take another
+628,089 um2). A dash marks a figure that the stage reached does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `synth-1 <synth-1.rst>`_
+     - synthesis, 63 taps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 853,009
+   * - `place-1 <place-1.rst>`_
+     - detailed placement, 63 taps
+     - 0.042
+     - 0
+     - -0.68
+     - 0.0995
+     - \-
+     - 1,052,290
+   * - `place-2 <place-2.rst>`_
+     - detailed placement, 47 taps
+     - 0.116
+     - 0
+     - -0.678
+     - 0.0994
+     - \-
+     - 1,010,600
+
+The picture shows ``place-2`` after detailed placement: the delay-line macros along the south
+edge with the modulator pins between them, the FIFO macros and the correlator bank along the
+north edge, and the TopMetal1 supply straps across the strip.
+
+.. image:: placed.png
