@@ -79,7 +79,8 @@
       "+test=backpressure",
       "+test=ahb +scan_clock",
       "+test=settings",
-      "+test=frame"
+      "+test=frame",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

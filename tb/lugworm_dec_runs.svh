@@ -663,6 +663,8 @@
   localparam int FIRST_WINDOW = 11;
   localparam int CAL_WINDOW = 4;
   localparam int CONVERGE_WINDOWS = 260;
+  localparam int LONG_WINDOW = 10;
+  localparam int ENERGY_LENGTH_TOP = 25;
 
   // Bound on |c_e - mean - target| in Q10 LSB: the integrator's deadband at the
   // smallest window gain allowed (0.4) plus the coefficient rounding, the loop
@@ -680,7 +682,11 @@
     real coef_mean;
     real error_mean;
     int window;
-    watchdog_ns = 8.0e6;
+    int frozen_cycle;
+    bit long_written;
+    bit long_done;
+    string missing;
+    watchdog_ns = 1.0e7;
     use_modulator(injected, 4.0, 0.0, 32'h5EED_0006);
     frame_first = 0;
     ready_mode = READY_ALWAYS;
@@ -756,4 +762,354 @@
         fail($sformatf("COEF[%0d] jumped from %0d to %0d in the first window after CAL_EN on again", e, held[e], coef[e]));
     wait_commit(window + 1, 6000);
     check_calibration("second window after CAL_EN on again", coef, seen);
+
+    // Energy range from a fresh loop: designed use counts give E_e of every bit
+    // length from 1 to 25 in windows of 16 and 1024 samples, and a frozen element
+    note("energies of 1 to 25 bits after rst_mod_n");
+    @(posedge clk_mod);
+    assert_mod_reset();
+    wait_hclk(40);
+    if (stale_allowed) fail("the word presented at rst_mod_n did not complete");
+    source = SOURCE_PATTERN;
+    pattern_delay = reg_delay;
+    frame_first = 0;
+    release_mod();
+    frozen_cycle = 128 * (pattern_first + PATTERN_DESIGNS * pattern_hold) - pattern_delay;
+
+    // Windows of 16 samples through the short designs, then one of 1024 in the frozen design
+    window = 0;
+    long_written = 1'b0;
+    long_done = 1'b0;
+    while (!long_done && !prediction_broken && window < 64) begin
+      window++;
+      if (!long_written && mod_cycle > lock_cycle + frozen_cycle) begin
+        write_setting(REG_WINDOW, LONG_WINDOW);
+        long_written = 1'b1;
+      end
+      wait_commit(window, long_written ? (1 << LONG_WINDOW) * 128 + 6000 : 6000);
+      check_calibration($sformatf("energy window %0d", window), coef, seen);
+      long_done = window >= 2 && window_end_sample[window - 1] - window_end_sample[window - 2] == (64 << LONG_WINDOW);
+    end
+    if (!long_done) fail($sformatf("energy range: no window of %0d samples ended", 1 << LONG_WINDOW));
+    note($sformatf("%0d windows, the last of %0d samples with element 0 frozen", window, 1 << LONG_WINDOW));
+
+    // Every bit length and the freeze must have reached a coefficient
+    missing = "";
+    for (int length = 1; length <= ENERGY_LENGTH_TOP; length++)
+      if (!length_shown[length]) missing = {missing, $sformatf(" %0d", length)};
+    if (missing != "") fail({"bench: no window showed E_e of these bit lengths in a coefficient:", missing});
+    if (!freeze_shown) fail("bench: no window showed a frozen element in a coefficient");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Scan capture in test mode with scan_clk held low
+
+  // scan_en stays low for four scan_clk periods (160 ns). The controllers need
+  // 105 ns from its fall to the end of the hclk pulses, six clk_mod and six hclk
+  // cycles with the synchroniser phase. Without a shift the protocol sets no
+  // high time, so 200 ns is used, which lets both controllers see scan_en high
+  // and re-arm (three cycles of each clock) with margin.
+  localparam real CAPTURE_LOW_NS = 160.0;
+  localparam real CAPTURE_HIGH_NS = 200.0;
+
+  // A clk_mod status change is seen within 16 clk_mod plus 16 hclk cycles, which
+  // eight captures give, and the reading capture adds one. CAL_RUNNING crosses
+  // twice, so it gets twice the bound.
+  localparam int STATUS_CAPTURES = 9;
+  localparam int CAPTURE_REPEATS = 6;
+  localparam int DATAPATH_CAPTURES = 64;
+  localparam int DATAPATH_STROBE = 3;
+
+  logic [31:0] phase_state = 32'h3C6E_F372;
+  int capture_count = 0;
+  logic cap_ready;
+  logic cap_resp;
+  logic [31:0] cap_rdata;
+  logic cap_valid;
+  logic [63:0] cap_data;
+  // Vector held over each capture since rst_mod_n was released
+  logic [127:0] capture_vectors [$];
+
+  function automatic void sample_ports(output logic ready, output logic resp, output logic [31:0] rdata,
+                                       output logic valid, output logic [63:0] data);
+    ready = ahb_hreadyout;
+    resp = ahb_hresp;
+    rdata = ahb_hrdata;
+    valid = m_axis_tvalid;
+    data = m_axis_tdata;
+  endfunction
+
+  // One capture with the bus, mod_sel and mod_frame held. The ports are sampled
+  // right after scan_en rises and again at the end of its high time, so that a
+  // pulse while scan_en is high shows as a change.
+  task automatic capture(logic sel, logic [1:0] trans, logic write, logic [11:0] addr, logic [31:0] wdata,
+                         logic frame = 1'b0);
+    logic ready;
+    logic resp;
+    logic [31:0] rdata;
+    logic valid;
+    logic [63:0] data;
+    real skew;
+    ahb_hsel = sel;
+    ahb_htrans = trans;
+    ahb_hwrite = write;
+    ahb_haddr = addr;
+    ahb_hwdata = wdata;
+    ahb_hsize = 3'd2;
+    mod_frame = frame;
+    if (rst_mod_n) capture_vectors.push_back(mod_sel);
+
+    // Lower scan_en at a phase that moves against both clocks
+    phase_state = phase_state ^ (phase_state << 13);
+    phase_state = phase_state ^ (phase_state >> 17);
+    phase_state = phase_state ^ (phase_state << 5);
+    skew = real'(phase_state % 300) / 10.0;
+    #(skew);
+    scan_en = 1'b0;
+    #(CAPTURE_LOW_NS);
+    scan_en = 1'b1;
+    capture_count++;
+    #1.0;
+    sample_ports(cap_ready, cap_resp, cap_rdata, cap_valid, cap_data);
+    #(CAPTURE_HIGH_NS);
+    sample_ports(ready, resp, rdata, valid, data);
+    if ({ready, resp, rdata, valid, data} !== {cap_ready, cap_resp, cap_rdata, cap_valid, cap_data})
+      fail($sformatf("capture %0d: outputs changed while scan_en was high (hreadyout %b->%b, hresp %b->%b, tvalid %b->%b)",
+                     capture_count, cap_ready, ready, cap_resp, resp, cap_valid, valid));
+  endtask
+
+  task automatic capture_idle(string what);
+    capture(1'b0, IDLE, 1'b0, 12'h000, ahb_hwdata);
+    if (cap_ready !== 1'b1 || cap_resp !== 1'b0)
+      fail($sformatf("capture %0d, %s: hreadyout %b and hresp %b, expected 1 and 0", capture_count, what, cap_ready, cap_resp));
+  endtask
+
+  // Read held over one capture: the first hclk pulse takes the address phase, the
+  // second ends the wait state. One pulse leaves hreadyout low, and a third would
+  // start the read again and pull it low.
+  task automatic capture_read(logic [11:0] addr, output logic [31:0] data, input logic frame = 1'b0);
+    capture(1'b1, NONSEQ, 1'b0, addr, ahb_hwdata, frame);
+    data = cap_rdata;
+    if (cap_ready !== 1'b1 || cap_resp !== 1'b0)
+      fail($sformatf("capture %0d, read 0x%03h: hreadyout %b and hresp %b after the capture, expected 1 and 0",
+                     capture_count, addr, cap_ready, cap_resp));
+  endtask
+
+  task automatic capture_expect(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    capture_read(addr, data);
+    if (data !== expected)
+      fail($sformatf("capture %0d, read %s: expected 0x%08h, got 0x%08h", capture_count, what, expected, data));
+  endtask
+
+  // Write held over one capture: the second pulse ends its data phase and takes
+  // the same write again, which the next capture completes with the same data
+  task automatic capture_write(logic [11:0] addr, logic [31:0] data);
+    capture(1'b1, NONSEQ, 1'b1, addr, data);
+    if (cap_ready !== 1'b1 || cap_resp !== 1'b0)
+      fail($sformatf("capture %0d, write 0x%03h: hreadyout %b and hresp %b, expected 1 and 0", capture_count, addr,
+                     cap_ready, cap_resp));
+  endtask
+
+  // Both resets while scan_en is high; in test mode they act directly
+  task automatic capture_reset();
+    #3.3;
+    rst_mod_n = 1'b0;
+    hresetn = 1'b0;
+    #40.0;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || m_axis_tvalid !== 1'b0)
+      fail($sformatf("in reset: hreadyout %b, hresp %b, tvalid %b, expected 1, 0 and 0", ahb_hreadyout, ahb_hresp,
+                     m_axis_tvalid));
+    hresetn = 1'b1;
+    #7.7;
+    rst_mod_n = 1'b1;
+    #40.0;
+    capture_vectors.delete();
+  endtask
+
+  // Captures reading STATUS until a bit is set
+  task automatic captures_until(int bit_index, string what, output int count);
+    logic [31:0] status;
+    count = 0;
+    do begin
+      capture_read(REG_STATUS, status);
+      count++;
+    end while (!status[bit_index] && count < 4 * STATUS_CAPTURES);
+    if (!status[bit_index]) fail($sformatf("%s: STATUS bit %0d still 0 after %0d captures", what, bit_index, count));
+  endtask
+
+  function automatic string count_list(int counts [$]);
+    string text = "";
+    foreach (counts[i]) text = {text, $sformatf(" %0d", counts[i])};
+    return text;
+  endfunction
+
+  task automatic run_capture();
+    logic [31:0] status;
+    int lock_count [$];
+    int running_count [$];
+    int first_seen [$];
+    int count;
+    watchdog_ns = 400000.0;
+    capture_mode = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    m_axis_tready = 1'b0;
+    mod_sel = '0;
+    mod_frame = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+
+    // Reset before the first clock edge, so that no register is clocked with scan_en high
+    #0.2;
+    rst_mod_n = 1'b0;
+    hresetn = 1'b0;
+    wait (mod_clock_started);
+    capture_reset();
+
+    // Bus transfers, each held over one capture
+    note("AHB transfers held over single captures");
+    capture_idle("idle bus");
+    capture_expect(REG_ID, ID_VALUE, "ID");
+    capture_expect(REG_DELAY, delay_reset, "DELAY");
+    capture_expect(REG_WINDOW, 32'd16, "WINDOW");
+    capture_expect(REG_ID, ID_VALUE, "ID again");
+    capture_expect(REG_CTRL, 32'd0, "CTRL");
+    capture_expect(REG_STATUS, 32'd0, "STATUS");
+    capture_write(REG_DELAY, 32'h5A);
+    capture_expect(REG_DELAY, 32'h5A, "DELAY written in the previous capture");
+    capture_write(REG_WINDOW, 32'd7);
+    capture_expect(REG_WINDOW, 32'd7, "WINDOW written in the previous capture");
+    capture_expect(REG_DELAY, 32'h5A, "DELAY after writing WINDOW");
+
+    // ERROR: both cycles of the response fall in one capture
+    capture(1'b1, NONSEQ, 1'b1, REG_ID, 32'hFFFF_FFFF);
+    if (cap_ready !== 1'b1 || cap_resp !== 1'b1)
+      fail($sformatf("capture %0d, write to ID: hreadyout %b and hresp %b, expected the second ERROR cycle (1 and 1)",
+                     capture_count, cap_ready, cap_resp));
+    capture(1'b1, IDLE, 1'b0, REG_ID, 32'h0);
+    if (cap_ready !== 1'b1 || cap_resp !== 1'b0)
+      fail($sformatf("capture %0d, IDLE after ERROR: hreadyout %b and hresp %b, expected 1 and 0", capture_count,
+                     cap_ready, cap_resp));
+    capture_expect(REG_ID, ID_VALUE, "ID after a refused write");
+
+    // hresetn held low over a capture: no transfer, registers back at reset values
+    note("hresetn low over a capture");
+    #5.0;
+    hresetn = 1'b0;
+    capture(1'b1, NONSEQ, 1'b1, REG_CTRL, 32'd1);
+    if (cap_ready !== 1'b1 || cap_resp !== 1'b0)
+      fail($sformatf("capture %0d with hresetn low: hreadyout %b and hresp %b, expected 1 and 0", capture_count,
+                     cap_ready, cap_resp));
+    hresetn = 1'b1;
+    capture_expect(REG_DELAY, delay_reset, "DELAY after hresetn in test mode");
+    capture_expect(REG_WINDOW, 32'd16, "WINDOW after hresetn in test mode");
+    capture_expect(REG_CTRL, 32'd0, "CTRL after a write with hresetn low");
+
+    // Status crossing from reset, at other phases each time: the count of
+    // captures is fixed because each domain gets its pulses in a fixed order
+    note("LOCKED and CAL_RUNNING through the crossings");
+    for (int repeat_index = 0; repeat_index < CAPTURE_REPEATS; repeat_index++) begin
+      capture_reset();
+      capture_expect(REG_STATUS, 32'd0, "STATUS after both resets");
+      capture_expect(REG_STATUS, 32'd0, "STATUS before the strobe");
+      capture_read(REG_STATUS, status, 1'b1);
+      captures_until(0, "LOCKED after the strobe", count);
+      lock_count.push_back(count);
+      capture_expect(REG_STATUS, 32'd1, "STATUS after lock");
+      capture_write(REG_CTRL, 32'd1);
+      captures_until(1, "CAL_RUNNING after CAL_EN", count);
+      running_count.push_back(count);
+      capture_expect(REG_STATUS, 32'd3, "STATUS with CAL_EN");
+    end
+    note($sformatf("LOCKED read in capture%s after the strobe, CAL_RUNNING in capture%s after the write",
+                   count_list(lock_count), count_list(running_count)));
+    foreach (lock_count[i]) begin
+      if (lock_count[i] != lock_count[0] || running_count[i] != running_count[0]) begin
+        fail($sformatf("status crossing depends on the capture phase: LOCKED after%s captures, CAL_RUNNING after%s",
+                       count_list(lock_count), count_list(running_count)));
+        break;
+      end
+      if (lock_count[i] > STATUS_CAPTURES || running_count[i] > 2 * STATUS_CAPTURES) begin
+        fail($sformatf("status crossing: LOCKED after %0d captures (at most %0d), CAL_RUNNING after %0d (at most %0d)",
+                       lock_count[i], STATUS_CAPTURES, running_count[i], 2 * STATUS_CAPTURES));
+        break;
+      end
+    end
+
+    // A strobe while rst_mod_n is low is ignored
+    note("mod_frame with rst_mod_n low");
+    capture_reset();
+    #5.0;
+    rst_mod_n = 1'b0;
+    capture_read(REG_STATUS, status, 1'b1);
+    rst_mod_n = 1'b1;
+    repeat (lock_count[0] + 2) capture_expect(REG_STATUS, 32'd0, "STATUS after a strobe in rst_mod_n");
+
+    // Datapath: each capture gives the clk_mod domain two cycles of the held
+    // vector, and the words leave through the FIFO one at a time
+    for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+      note($sformatf("datapath over %0d captures", DATAPATH_CAPTURES));
+      capture_reset();
+      capture_datapath(count);
+      first_seen.push_back(count);
+    end
+    if (first_seen[0] != first_seen[1])
+      fail($sformatf("first word after %0d captures in one run and %0d in the other", first_seen[0], first_seen[1]));
+  endtask
+
+  // Random vectors, a strobe, and the words checked against the reference. A
+  // word seen after a capture is taken with tready high over the next one, at
+  // its first hclk pulse. Words are written four captures apart, so no second
+  // word is presented in time for the second pulse.
+  task automatic capture_datapath(output int first_word);
+    RefStream stream;
+    CoefTable zero_table;
+    coef_set_t zero;
+    logic [63:0] words [$];
+    logic [63:0] expected;
+    logic [31:0] status;
+    logic held_valid;
+    logic [63:0] held_data;
+    int outputs [int];
+    int index;
+    first_word = -1;
+    held_valid = 1'b0;
+    m_axis_tready = 1'b0;
+    for (int k = 0; k < DATAPATH_CAPTURES; k++) begin
+      mod_sel = {noise(), noise(), noise(), noise()};
+      m_axis_tready = held_valid;
+      capture_read(REG_STATUS, status, k == DATAPATH_STROBE);
+      if (m_axis_tready) words.push_back(held_data);
+      else if (held_valid && (cap_valid !== 1'b1 || cap_data !== held_data))
+        fail($sformatf("capture %0d: presented word %s changed without a handshake", capture_count, hex64(held_data)));
+      if (cap_valid === 1'b1 && first_word < 0) first_word = k;
+      held_valid = (cap_valid === 1'b1);
+      held_data = cap_data;
+      if (k > DATAPATH_STROBE + STATUS_CAPTURES && status[15:0] !== 16'h0001)
+        fail($sformatf("capture %0d: STATUS 0x%08h, expected LOCKED and no drops", capture_count, status));
+    end
+    m_axis_tready = 1'b0;
+
+    // Two cycles of each captured vector through the reference chain
+    foreach (zero[e]) zero[e] = 0;
+    zero_table = new(zero);
+    stream = new(2 * DATAPATH_STROBE, hb2_taps);
+    foreach (capture_vectors[k])
+      repeat (2) begin
+        stream.step(capture_vectors[k], zero_table);
+        if (stream.has_output) outputs[stream.output_index] = stream.output_value;
+      end
+    note($sformatf("%0d words, the first presented after capture %0d", words.size(), first_word));
+    if (words.size() < 6) fail($sformatf("only %0d words in %0d captures", words.size(), DATAPATH_CAPTURES));
+    foreach (words[w]) begin
+      expected = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        index = 4 * w + lane;
+        if (!outputs.exists(index)) fail($sformatf("bench: no reference sample %0d", index));
+        else expected[16 * lane +: 16] = outputs[index][15:0];
+      end
+      if (words[w] !== expected) fail($sformatf("capture datapath word %0d: expected %s, got %s", w, hex64(expected),
+                                               hex64(words[w])));
+    end
   endtask

@@ -97,6 +97,9 @@ module lugworm_dec_tb;
   real hclk_period = 10.0;
   bit mod_clock_started = 1'b0;
 
+  // The capture run drives the AHB, AXI4-Stream and modulator ports itself
+  bit capture_mode = 1'b0;
+
   function automatic string hex64(logic [63:0] value);
     return $sformatf("%016h", value);
   endfunction
@@ -188,7 +191,7 @@ module lugworm_dec_tb;
   // ---------------------------------------------------------------------------
   // Modulator bus driver
 
-  typedef enum int {SOURCE_ZERO, SOURCE_FILE, SOURCE_MODULATOR} source_t;
+  typedef enum int {SOURCE_ZERO, SOURCE_FILE, SOURCE_MODULATOR, SOURCE_PATTERN} source_t;
   source_t source = SOURCE_ZERO;
 
   bit mod_release_request = 1'b0;
@@ -250,6 +253,82 @@ module lugworm_dec_tb;
     return vector;
   endfunction
 
+  // Designed use counts for the estimator's energy range. Outside the aligned
+  // intervals every element is used in four phases of a cycle. An aligned
+  // interval takes one row of a design, in which one element gets u_e = 15 * s *
+  // swing and the others -s * swing, with s alternating, so the output follows
+  // the deviation. A design repeats every 16 rows, so any window of 2^k samples
+  // sees the same energies. The frozen design repeats every 64 rows and holds
+  // element 0 at a sixteenth of the total, so its u_e is always 0.
+  localparam int PATTERN_DESIGNS = 11;
+  localparam int PATTERN_ROWS [PATTERN_DESIGNS] = '{1, 2, 4, 8, 16, 8, 16, 16, 16, 16, 16};
+  localparam int PATTERN_SWING [PATTERN_DESIGNS] = '{1, 1, 1, 1, 1, 2, 2, 4, 8, 16, 16};
+  localparam int FROZEN_ROWS [9] = '{1, 3, 5, 11, 21, 2, 4, 6, 11};
+  int pattern_first = 2;
+  int pattern_hold = 32;
+  int pattern_delay = 27;
+
+  function automatic void pattern_counts(int interval, output int counts [ELEMENTS]);
+    int choice = (interval - pattern_first) / pattern_hold;
+    int row;
+    int element;
+    int sign;
+    int high;
+    int low;
+    int rows_left;
+    foreach (counts[e]) counts[e] = 8;
+    if (interval < pattern_first) return;
+
+    // Frozen design: elements 1 to 9 deviate in 1 to 21 rows of the 64
+    if (choice >= PATTERN_DESIGNS) begin
+      row = interval % 64;
+      sign = (row % 2 == 0) ? 1 : -1;
+      rows_left = row;
+      element = 1;
+      while (rows_left >= FROZEN_ROWS[element - 1]) begin
+        rows_left -= FROZEN_ROWS[element - 1];
+        element++;
+      end
+      foreach (counts[e]) counts[e] = 8 - 7 * sign;
+      counts[0] = 8 - 6 * sign;
+      counts[element] = 8 + 8 * sign;
+      return;
+    end
+
+    // Short designs: the deviating element changes after 1, 2, 4 and 8 rows
+    row = interval % 16;
+    if (row >= PATTERN_ROWS[choice]) return;
+    element = (choice == PATTERN_DESIGNS - 1) ? 0 : bit_length(longint'(row + 1)) - 1;
+    element = 1 + (element + choice) % 15;
+    sign = (row % 2 == 0) ? 1 : -1;
+    high = (PATTERN_SWING[choice] < 8) ? PATTERN_SWING[choice] : 8;
+    low = PATTERN_SWING[choice] - high;
+    foreach (counts[e]) counts[e] = 8 - sign * low;
+    counts[element] = 8 + sign * high;
+  endfunction
+
+  function automatic logic [127:0] pattern_vector(int cycle);
+    logic [127:0] vector = '0;
+    int counts [ELEMENTS];
+    int offset;
+    int share;
+    int phase;
+    foreach (counts[e]) counts[e] = 8;
+    offset = (lock_cycle < 0) ? 1 : cycle - lock_cycle + pattern_delay;
+    if (lock_cycle >= 0 && offset % 128 < 2) pattern_counts(offset / 128, counts);
+
+    // Spread the counts over the phases, the first cycle of an interval taking the odd one
+    phase = (3 * cycle) % PHASES;
+    for (int e = 0; e < ELEMENTS; e++) begin
+      share = (offset % 128 == 0) ? (counts[e] + 1) / 2 : counts[e] / 2;
+      for (int i = 0; i < share; i++) begin
+        vector[16 * phase + e] = 1'b1;
+        phase = (phase + 1) % PHASES;
+      end
+    end
+    return vector;
+  endfunction
+
   always @(posedge clk_mod) begin
     logic [127:0] vector;
     logic frame;
@@ -276,6 +355,10 @@ module lugworm_dec_tb;
           vector = modulator_vector();
           frame = frame_at(mod_cycle);
         end
+        SOURCE_PATTERN: begin
+          vector = pattern_vector(mod_cycle);
+          frame = frame_at(mod_cycle);
+        end
         default: begin
           vector = '0;
           frame = frame_at(mod_cycle);
@@ -287,7 +370,7 @@ module lugworm_dec_tb;
       cycle_time[mod_cycle % SEL_RING] = $realtime;
       if (frame && lock_cycle < 0) lock_cycle = mod_cycle;
       mod_cycle++;
-    end else begin
+    end else if (!capture_mode) begin
       // The bus is ignored in reset, so drive noise and strobes
       mod_sel <= {noise(), noise(), noise(), noise()};
       mod_frame <= noise_state[3];
@@ -360,48 +443,50 @@ module lugworm_dec_tb;
       master_enable = 1'b1;
     end
 
-    // Outputs seen here are those of the cycle that ends at this edge
-    if (!data_valid && !other_slave_wait && hclk_edges > 2) begin
-      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
-        fail($sformatf("AHB: no data phase pending, expected hreadyout 1 and hresp 0, got %b %b",
-                       ahb_hreadyout, ahb_hresp));
-    end
+    if (!capture_mode) begin
+      // Outputs seen here are those of the cycle that ends at this edge
+      if (!data_valid && !other_slave_wait && hclk_edges > 2) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail($sformatf("AHB: no data phase pending, expected hreadyout 1 and hresp 0, got %b %b",
+                         ahb_hreadyout, ahb_hresp));
+      end
 
-    if (ahb_hready) begin
-      if (data_valid) begin
+      if (ahb_hready) begin
+        if (data_valid) begin
+          data_cycles++;
+          data_shape = (data_shape << 2) | {30'd0, ahb_hreadyout, ahb_hresp};
+          result_shape[data_phase.tag] = data_shape;
+          result_rdata[data_phase.tag] = ahb_hrdata;
+        end
+
+        // Address phase taken at this edge moves to its data phase
+        data_valid = address_valid && address_phase.sel;
+        data_phase = address_phase;
+        data_cycles = 0;
+        data_shape = 1;
+        if (address_valid && !address_phase.sel) begin
+          result_shape[address_phase.tag] = -1;
+          result_rdata[address_phase.tag] = '0;
+        end
+        if (data_valid) ahb_hwdata <= data_phase.wdata;
+
+        if (master_enable && ahb_queue.size() > 0) begin
+          address_phase = ahb_queue.pop_front();
+          address_valid = 1'b1;
+        end else begin
+          address_phase = idle_request();
+          address_valid = 1'b0;
+        end
+        ahb_hsel <= address_phase.sel;
+        ahb_haddr <= address_phase.addr;
+        ahb_htrans <= address_phase.trans;
+        ahb_hwrite <= address_phase.write;
+        ahb_hsize <= address_phase.size;
+      end else if (data_valid) begin
         data_cycles++;
         data_shape = (data_shape << 2) | {30'd0, ahb_hreadyout, ahb_hresp};
-        result_shape[data_phase.tag] = data_shape;
-        result_rdata[data_phase.tag] = ahb_hrdata;
+        if (data_cycles > 16) fail("AHB: data phase longer than 16 cycles");
       end
-
-      // Address phase taken at this edge moves to its data phase
-      data_valid = address_valid && address_phase.sel;
-      data_phase = address_phase;
-      data_cycles = 0;
-      data_shape = 1;
-      if (address_valid && !address_phase.sel) begin
-        result_shape[address_phase.tag] = -1;
-        result_rdata[address_phase.tag] = '0;
-      end
-      if (data_valid) ahb_hwdata <= data_phase.wdata;
-
-      if (master_enable && ahb_queue.size() > 0) begin
-        address_phase = ahb_queue.pop_front();
-        address_valid = 1'b1;
-      end else begin
-        address_phase = idle_request();
-        address_valid = 1'b0;
-      end
-      ahb_hsel <= address_phase.sel;
-      ahb_haddr <= address_phase.addr;
-      ahb_htrans <= address_phase.trans;
-      ahb_hwrite <= address_phase.write;
-      ahb_hsize <= address_phase.size;
-    end else if (data_valid) begin
-      data_cycles++;
-      data_shape = (data_shape << 2) | {30'd0, ahb_hreadyout, ahb_hresp};
-      if (data_cycles > 16) fail("AHB: data phase longer than 16 cycles");
     end
   end
 
@@ -798,6 +883,33 @@ module lugworm_dec_tb;
     compared_next = last_m + 1;
   endfunction
 
+  // Energy bit lengths, and frozen elements, that showed in a committed coefficient:
+  // a normalisation one bit short for that element, or an update of the frozen
+  // element, would have changed the predicted set
+  bit length_shown [1:36];
+  bit freeze_shown = 1'b0;
+
+  function automatic void note_energies(longint correlation [ELEMENTS], longint energy [ELEMENTS]);
+    Estimator normal = estimator.copy();
+    Estimator trial;
+    int length;
+    normal.update(correlation, energy);
+    for (int e = 0; e < ELEMENTS; e++) begin
+      if (energy[e] == 0) begin
+        if (freeze_shown) continue;
+        trial = estimator.copy();
+        trial.update(correlation, energy, -1, 1'b0);
+        if (!same_set(trial.coef, normal.coef)) freeze_shown = 1'b1;
+        continue;
+      end
+      length = bit_length(energy[e]);
+      if (length_shown[length]) continue;
+      trial = estimator.copy();
+      trial.update(correlation, energy, e);
+      if (!same_set(trial.coef, normal.coef)) length_shown[length] = 1'b1;
+    end
+  endfunction
+
   // One correlation sample of the calibration loop
   function automatic void predictor_sample(int m, bit known);
     setting_t setting;
@@ -850,6 +962,7 @@ module lugworm_dec_tb;
       prediction_broken = 1'b1;
       return;
     end
+    note_energies(correlation, energy);
     estimator.update(correlation, energy);
     windows_predicted++;
     coef_history.push_back(estimator.coef);
@@ -1009,35 +1122,37 @@ module lugworm_dec_tb;
     bit handshake;
     logic [31:0] draw;
 
-    // Rules of a presented word
-    if (!hresetn || h_reset_seen) begin
-      if (m_axis_tvalid !== 1'b0 && !hresetn) fail("AXI: m_axis_tvalid high while hresetn is low");
-    end else if (prev_valid && !prev_ready) begin
-      if (m_axis_tvalid !== 1'b1)
-        fail($sformatf("AXI: tvalid fell without a handshake (word %s)", hex64(prev_data)));
-      else if (m_axis_tdata !== prev_data)
-        fail($sformatf("AXI: tdata changed from %s to %s without a handshake", hex64(prev_data), hex64(m_axis_tdata)));
-    end
-    h_reset_seen = !hresetn;
-    if (m_axis_tvalid === 1'b1 && !(prev_valid && !prev_ready)) present_time = $realtime - hclk_period;
-
-    handshake = (m_axis_tvalid === 1'b1) && m_axis_tready && hresetn;
-    if (handshake) got_word(m_axis_tdata, present_time);
-    prev_valid = (m_axis_tvalid === 1'b1);
-    prev_ready = m_axis_tready;
-    prev_data = m_axis_tdata;
-
-    case (ready_mode)
-      READY_ALWAYS: m_axis_tready <= 1'b1;
-      READY_LOW: m_axis_tready <= 1'b0;
-      default: begin
-        ready_state = ready_state ^ (ready_state << 13);
-        ready_state = ready_state ^ (ready_state >> 17);
-        ready_state = ready_state ^ (ready_state << 5);
-        draw = ready_state % 100;
-        m_axis_tready <= (draw < ready_percent);
+    if (!capture_mode) begin
+      // Rules of a presented word
+      if (!hresetn || h_reset_seen) begin
+        if (m_axis_tvalid !== 1'b0 && !hresetn) fail("AXI: m_axis_tvalid high while hresetn is low");
+      end else if (prev_valid && !prev_ready) begin
+        if (m_axis_tvalid !== 1'b1)
+          fail($sformatf("AXI: tvalid fell without a handshake (word %s)", hex64(prev_data)));
+        else if (m_axis_tdata !== prev_data)
+          fail($sformatf("AXI: tdata changed from %s to %s without a handshake", hex64(prev_data), hex64(m_axis_tdata)));
       end
-    endcase
+      h_reset_seen = !hresetn;
+      if (m_axis_tvalid === 1'b1 && !(prev_valid && !prev_ready)) present_time = $realtime - hclk_period;
+
+      handshake = (m_axis_tvalid === 1'b1) && m_axis_tready && hresetn;
+      if (handshake) got_word(m_axis_tdata, present_time);
+      prev_valid = (m_axis_tvalid === 1'b1);
+      prev_ready = m_axis_tready;
+      prev_data = m_axis_tdata;
+
+      case (ready_mode)
+        READY_ALWAYS: m_axis_tready <= 1'b1;
+        READY_LOW: m_axis_tready <= 1'b0;
+        default: begin
+          ready_state = ready_state ^ (ready_state << 13);
+          ready_state = ready_state ^ (ready_state >> 17);
+          ready_state = ready_state ^ (ready_state << 5);
+          draw = ready_state % 100;
+          m_axis_tready <= (draw < ready_percent);
+        end
+      endcase
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -1219,6 +1334,7 @@ module lugworm_dec_tb;
       "ahb": run_ahb();
       "settings": run_settings();
       "frame": run_frame();
+      "capture": run_capture();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -214,14 +214,29 @@ package lugworm_tb_pkg;
       end
     endfunction
 
-    function void update(longint correlation [ELEMENTS], longint energy [ELEMENTS]);
+    function Estimator copy();
+      Estimator twin = new();
+      twin.state = state;
+      twin.coef = coef;
+      twin.raw = raw;
+      twin.step_value = step_value;
+      return twin;
+    endfunction
+
+    // The bench's own checks can shift one element's normalisation a bit short
+    // (skew_element) or update a frozen element (freeze = 0)
+    function void update(longint correlation [ELEMENTS], longint energy [ELEMENTS], int skew_element = -1,
+                         bit freeze = 1'b1);
       wide_t scaled [ELEMENTS];
       wide_t total = 0;
       wide_t difference;
       bit frozen [ELEMENTS];
+      int shift;
       for (int e = 0; e < ELEMENTS; e++) begin
-        frozen[e] = (energy[e] == 0);
-        scaled[e] = frozen[e] ? wide_t'(0) : (wide_t'(correlation[e]) <<< (36 - bit_length(energy[e])));
+        frozen[e] = freeze && (energy[e] == 0);
+        shift = 36 - bit_length(energy[e]) - ((e == skew_element) ? 1 : 0);
+        if (shift < 0) shift = 0;
+        scaled[e] = (energy[e] == 0) ? wide_t'(0) : (wide_t'(correlation[e]) <<< shift);
         total += scaled[e];
       end
       for (int e = 0; e < ELEMENTS; e++) begin
