@@ -61,7 +61,9 @@ Sequence
 7. Shift out the captured values while the next pattern is shifted in.
 
 If ``scan_en`` rises before the hclk pulses are over, the hclk domain
-captures only one pulse or none.
+captures only one pulse or none. Keep ``scan_en`` high for at least three
+cycles of each functional clock (70 ns) between captures, so that both
+controllers arm again.
 
 
 Minimum wait

@@ -45,8 +45,8 @@ fix is part of the specification.
        ``scan_clk`` ORed with the functional clock through a gate that
        opens for exactly two functional cycles after ``scan_en`` falls.
        ``scan_clk`` is held low from the last shift edge.
-     - ``scripts/occ_pulse`` on the RTL, and on the final netlist of the
-       ``make signoff`` run
+     - ``scripts/occ_pulse`` on the RTL, ``test=capture``, and
+       ``scripts/occ_pulse`` on the final netlist once it exists
    * - 4
      - ``rst_mod_n`` alone returns the clk_mod copy of CAL_EN to 0 while CTRL
        still reads 1, and ``hresetn`` just after a DELAY write can leave a
@@ -138,8 +138,8 @@ fix is part of the specification.
      - ``scripts/occ_pulse``
 
 Rows 3 and 5 are covered by later runs: the final-netlist run of
-``scripts/occ_pulse`` in ``make signoff`` and ``scripts/clock_report.tcl``
-after clock tree synthesis. They stay open until those runs pass. Row 8 is
+``scripts/occ_pulse`` and ``scripts/clock_report.tcl`` after clock tree
+synthesis, neither of which has run yet. They stay open until those runs pass. Row 8 is
 closed by the first synthesis (``runs/synth-1.rst``), which counted 54,135
 cells against 32,000 at 63 taps and set ``HB2_TAPS`` to 47, and by the second,
 at 47 taps, whose 52,409 cells are the corrected planned size.

@@ -680,6 +680,10 @@ not from the RTL. It runs once for each test below.
        their effect on delay, window and calibration
    * - ``test=frame``
      - nothing written before lock, repeated ``mod_frame`` ignored
+   * - ``test=capture``
+     - ``test_mode`` high and only ``scan_en`` pulsing: AHB transfers, lock
+       and datapath words advance by exactly two pulses per capture in each
+       domain
 
 The project's own scripts cover what the testbench does not.
 
@@ -702,6 +706,11 @@ The project's own scripts cover what the testbench does not.
    * - ``scripts/check_floorplan.tcl``
      - utilization, keep-outs, pin sides and order, macro orientation,
        chains, routing layers
+
+``scripts/occ_pulse`` (on the RTL) and ``scripts/check_floorplan.tcl`` exist
+and pass. ``scripts/scan_shift``, ``scripts/four_state`` and
+``scripts/clock_report.tcl`` need the clock tree or the final netlist and
+are not written yet.
 
 The installed ``signoff`` command, configured in ``signoff/``, is the
 project's sign-off.
