@@ -6,7 +6,7 @@ PYTHON ?= python3
 CONFIG := signoff/lugworm_dec.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help lint reference cases bench function early ci occ-test clean
+.PHONY: help lint reference cases bench function early ci occ-test four-state scan-shift clean
 
 help:
 	@echo "make ci          what CI runs: lock, design, bench, mutants, flow to global placement, early check, floorplan check"
@@ -50,7 +50,15 @@ early:
 occ-test:
 	sh scripts/occ_pulse/run.sh
 
-ci: reference function occ-test ci-flow early
+# Four-state run of the RTL after reset
+four-state:
+	sh scripts/four_state/run.sh
+
+# Scan shift through every chain of the placed netlist
+scan-shift:
+	sh scripts/scan_shift/run.sh --odb $(PLACED_ODB)
+
+ci: reference function occ-test four-state ci-flow early scan-shift
 	@echo "CI checks done"
 
 clean:
