@@ -707,10 +707,11 @@ The project's own scripts cover what the testbench does not.
      - utilization, keep-outs, pin sides and order, macro orientation,
        chains, routing layers
 
-``scripts/occ_pulse`` (on the RTL) and ``scripts/check_floorplan.tcl`` exist
-and pass. ``scripts/scan_shift``, ``scripts/four_state`` and
-``scripts/clock_report.tcl`` need the clock tree or the final netlist and
-are not written yet.
+``scripts/occ_pulse`` and ``scripts/four_state`` run on the RTL,
+``scripts/scan_shift`` on the placed netlist, and ``scripts/check_floorplan.tcl``
+on the placed database, and all pass. ``scripts/clock_report.tcl`` needs the
+clock tree and is not written yet. The pulse and shift tests have not yet
+run on a netlist with a clock tree.
 
 The installed ``signoff`` command, configured in ``signoff/``, is the
 project's sign-off.

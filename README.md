@@ -38,6 +38,8 @@ they are not sign-off figures.
 | Routing layers, supply | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | as set; floorplan check passes | `place-2` |
 | Static IR drop | 2% per rail | not measured: no routed design yet | |
 | Clock controllers | two pulses per capture, none in shift | 20 captures, two pulses in each domain, hclk after clk_mod, on RTL; final netlist not run | `scripts/occ_pulse` |
+| Scan | 16 chains, each in one domain | 15 clk_mod chains of 538 to 542 flops, one hclk chain of 627; shift through all 16 passes on the placed netlist | `place-2`, `scripts/scan_shift` |
+| No unknown control output after reset | four-state simulation | 15,594 checks, 531 words, no X or Z | `scripts/four_state` |
 | Bench mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%); control 19 of 20 (95%) | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | lines 99.75%, branches 99.21% | `signoff --only coverage` |
 | DRC, LVS, antennas | none | not run | |
@@ -49,7 +51,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants`,
-the clock controller pulse test on the RTL,
+the clock controller pulse test and the four-state run on the RTL, the scan
+shift on the placed netlist,
 the flow through global placement with its constraint, macro, supply and
 floorplan checks, and `signoff run --early` on the placed database.
 The other targets are listed by `make help`. Flow stages (`make synth`,
@@ -86,9 +89,9 @@ detailed placement with setup met at the slow corner in every mode.
 
 Open: clock tree synthesis, routing, GDS, the hand-off views and the full
 sign-off run in all modes at both corners have not been run, so hold, skew,
-insertion, IR drop, DRC and LVS are not measured; the scan shift simulation
-through every chain and the four-state simulation after reset are not written
-yet; the pulse test has run on the RTL only. Three of the 30 drawn mutants survive (the
+insertion, IR drop, DRC and LVS are not measured; the pulse test and the
+four-state run have run on the RTL only, and the scan shift on the placed
+netlist (16 chains, 8,725 flops), not yet on one with a clock tree. Three of the 30 drawn mutants survive (the
 clk_mod controller's gate clock inverted, one delay-line macro's write clock
 inverted, and the broadcast bus register without reset), and one of the 20
 control mutants (the use-count sum register without reset); both bars are met.
