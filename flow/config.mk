@@ -25,7 +25,7 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 
 # Synthesis: keep every module, so that cells carry their unit's name, and map
-# with the area script, whose logic is faster on this kit than the speed script's
+# with ABC's area script
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 1

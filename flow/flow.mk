@@ -56,7 +56,7 @@ finish: route
 	$(ORFS) finish
 
 # CI: the flow through global placement, then its logs, its constraints in
-# every mode, the macros and the supplies
+# every mode, the macros and the supplies, and the floorplan and scan targets
 ci-flow: synth
 	$(ORFS) floorplan 3_3_place_gp
 	status=0; grep -H -e '\[ERROR' -e '\[WARNING \(STA\|ODB\|MPL\|PPL\|PSM\|PDN-0179\|DPL\)' \
@@ -69,8 +69,10 @@ ci-flow: synth
 	done
 	$(call flow_script,$(FLOW_SCRIPTS)/check_layout.tcl,ci_layout, \
 		LUGWORM_CHECK_ODB=$(PLACED_ODB) LUGWORM_CHECK_DIR=$(FLOW_REPORTS) LUGWORM_GRID_CHECK=macros)
+	$(call flow_script,$(CURDIR)/scripts/check_floorplan.tcl,check_floorplan, \
+		LUGWORM_CHECK_ODB=$(PLACED_ODB) LUGWORM_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb)
 
-# CI: the placed design against the floorplan and scan targets
+# The placed design against the floorplan and scan targets
 check-floorplan:
 	$(call flow_script,$(CURDIR)/scripts/check_floorplan.tcl,check_floorplan, \
 		LUGWORM_CHECK_ODB=$(PLACED_ODB) LUGWORM_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb)

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run below decided something about the flow or the design, and has a record of its own.
-WNS and TNS are setup figures at the slow corner (1.08 V, 125 C) in functional mode, the worse
+WNS and TNS are setup and recovery figures at the slow corner (1.08 V, 125 C) in functional mode, the worse
 of clk_mod and hclk, with scan flops, 5% derates and the setup uncertainties. Hold is the
 flow's own figure over both corners with ideal clocks, before hold repair. Overflow is the
 final global-placement overflow, and area the standard-cell area (macros take another
@@ -43,8 +43,16 @@ final global-placement overflow, and area the standard-cell area (macros take an
      - 0.0994
      - \-
      - 1,010,600
+   * - `place-3 <place-3.rst>`_
+     - detailed placement, 47 taps
+     - 0.013
+     - 0
+     - -0.68
+     - 0.156
+     - \-
+     - 1,006,980
 
-The picture shows ``place-2`` after detailed placement: the delay-line macros along the south
+The picture shows ``place-3`` after detailed placement: the delay-line macros along the south
 edge with the modulator pins between them, the FIFO macros and the correlator bank along the
 north edge, and the TopMetal1 supply straps across the strip.
 

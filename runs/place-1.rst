@@ -24,7 +24,7 @@ Global placement ended at an overflow of 0.0995 with a weighted routing congesti
 of 1.09. Setup repair after legalisation needed one buffer and one resize::
 
     [INFO RSZ-0094] Found 11 endpoints with setup violations.
-        final |  1 |  1 |  1 |  0 |  0 | +0.0% |  0.042 | -125.0 |  0.0 |  0 | u_dly/vec_out\[127\]$_DFF_PN0_/D
+        final |       1 |       1 |       1 |      0 |     0 |    +0.0% |    0.042 |     -125.0 |        0.0 |      0 | u_dly/vec_out\[127\]$_DFF_PN0_/D
 
 Timing at the slow corner (1.08 V, 125 C) with ideal clocks, scan flops, 5% derates and the
 setup uncertainties, from ``check_constraints.tcl`` on ``3_place.odb``::

@@ -3,7 +3,8 @@ Floorplan and placement with 47 halfband taps
 
 This run took the RTL with ``HB2_TAPS`` = 47 through ``make place`` on eight threads in
 33 minutes (synthesis 2, floorplan 2, timing-driven global placement 21, repair 3,
-detailed placement and setup repair 4). It is the current placed design.
+detailed placement and setup repair 4). Its two open points, a grid warning and a macro
+output over its load limit, led to ``place-3``.
 
 Flow
 ----
@@ -83,7 +84,17 @@ plus the wire to its capture register, which the placer put 2 buffers away from 
 With the flow's constraints at both corners the hold slack is -0.678 ns (TNS -64.6 ns), almost
 all at the ``A_DIN`` pins of ``u_correlator/u_bank``, whose fast-corner hold time is 0.98 ns.
 Hold is repaired after the clock tree, so this is the expected state. One macro output
-(``u_dly/g_bank[3]`` ``B_DOUT[28]``) drives 65.1 fF against its 64 fF limit.
+(``u_dly/g_bank[3]`` ``B_DOUT[28]``) drives 65.1 fF against its 64 fF limit, which
+``repair_design`` left with no margin set.
+
+The power grid step also printed 128 warnings of one kind::
+
+    [WARNING PDN-0110] No via inserted between Metal4 and Metal5 at (10.9500, 93.7100) - (15.3600, 93.7800) on VDD
+
+In the flipped delay-line macros the lowest VDD! segment starts at 93.705 um, and a Metal5
+strap ended 0.075 um above it. A count of the Metal4 to Metal5 vias over every supply pin
+rectangle of every macro found all of them connected, so the warning marks only the strap
+that grazes a segment end.
 
 Checks
 ------

@@ -308,35 +308,45 @@ proc port_loads {net} {
     return $ports
 }
 
-# Return the clock controller that a register's clock traces back to
+# Return the clock controller that a register's clock traces back to. Clock
+# nets are large, so each net's answer is kept.
 proc controller_of {inst} {
-    set iterm [$inst findITerm CLK]
+    set first [[$inst findITerm CLK] getNet]
+    if {$first eq "NULL"} {
+        return ""
+    }
+    if {[info exists ::controller_by_net([$first getName])]} {
+        return $::controller_by_net([$first getName])
+    }
+    set controller ""
+    set net $first
     for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
         set source ""
         foreach candidate [$net getITerms] {
             if {[$candidate isOutputSignal]} {
                 set source [$candidate getInst]
+                break
             }
         }
         if {$source eq ""} {
-            return ""
+            break
         }
         if {[regexp {^(u_occ_mod|u_occ_h)/} [$source getName] -> controller]} {
-            return $controller
+            break
         }
         if {[regexp {^sg13g2_s?lgcp_} [[$source getMaster] getName]]} {
-            set iterm [$source findITerm CLK]
+            set net [[$source findITerm CLK] getNet]
         } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} [[$source getMaster] getName]]} {
-            set iterm [$source findITerm A]
+            set net [[$source findITerm A] getNet]
         } else {
-            return ""
+            break
+        }
+        if {$net eq "NULL"} {
+            break
         }
     }
-    return ""
+    set ::controller_by_net([$first getName]) $controller
+    return $controller
 }
 
 set chains 0

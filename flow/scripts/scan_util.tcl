@@ -1,4 +1,4 @@
-# Scan helpers shared by flop replacement and stitching
+# Scan procedures shared by flop replacement and stitching
 
 # Plain flops and their scan twins (SCD scan data, SCE scan enable)
 set ::scan_twin {
