@@ -97,7 +97,7 @@ fix is part of the specification.
        no function is cut.
      - ``runs/synth-1.rst``: 54,135 cells at 63 taps, so
        ``HB2_TAPS`` is set to 47 and the planned size is corrected to the
-       second synthesis at 47 taps, 52,409 cells
+       second synthesis at 47 taps, 51,948 cells
    * - 9
      - The modulator bus is source-synchronous but was budgeted from the
        mean register clock. With about 2.65 ns of insertion, the pin
@@ -142,4 +142,4 @@ Rows 3 and 5 are covered by later runs: the final-netlist run of
 synthesis, neither of which has run yet. They stay open until those runs pass. Row 8 is
 closed by the first synthesis (``runs/synth-1.rst``), which counted 54,135
 cells against 32,000 at 63 taps and set ``HB2_TAPS`` to 47, and by the second,
-at 47 taps, whose 52,409 cells are the corrected planned size.
+at 47 taps, whose 51,948 cells are the corrected planned size.

@@ -179,7 +179,7 @@ added.
    * - first synthesis, 63 taps
      - 54,135
    * - **planned size, corrected:** second synthesis, 47 taps (``runs/synth-1.rst``)
-     - **52,409**
+     - **51,948**
 
 The design holds seven macros. Their sizes are those of the kit's LEF views.
 

@@ -51,6 +51,14 @@ final global-placement overflow, and area the standard-cell area (macros take an
      - 0.156
      - \-
      - 1,006,980
+   * - `cts-1 <cts-1.rst>`_
+     - stock clock tree on place-3
+     - -1.62
+     - -323.6
+     - \-
+     - \-
+     - \-
+     - \-
 
 The picture shows ``place-3`` after detailed placement: the delay-line macros along the south
 edge with the modulator pins between them, the FIFO macros and the correlator bank along the

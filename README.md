@@ -25,20 +25,20 @@ they are not sign-off figures.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| clk_mod, functional and capture | 7.5 ns (133.33 MHz) | setup slack +0.116 ns after placement | `place-2` |
-| hclk, functional and capture | 10 ns (100 MHz) | setup slack +1.054 ns (func), +0.761 ns (capture) after placement | `place-2` |
-| scan_clk, shift | 40 ns (25 MHz) | setup slack +11.35 ns after placement | `place-2` |
-| Uncertainty, derates, port budgets, drivers, loads | as the limits file | sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 (`signoff --early`) | `place-2` |
-| Hold, slow and fast corners | 0.05 ns uncertainty | not met yet: -0.678 ns before hold repair, which follows the clock tree | `place-2` |
-| Skew, insertion | 0.6 ns; 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk) | not measured: no clock tree yet | |
+| clk_mod, functional and capture | 7.5 ns (133.33 MHz) | setup and recovery slack +0.013 ns after placement | `place-3` |
+| hclk, functional and capture | 10 ns (100 MHz) | setup slack +0.911 ns (func), +0.372 ns (capture) after placement | `place-3` |
+| scan_clk, shift | 40 ns (25 MHz) | setup slack +11.21 ns after placement | `place-3` |
+| Uncertainty, derates, port budgets, drivers, loads | as the limits file | sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 (`signoff --early`) | `place-3` |
+| Hold, slow and fast corners | 0.05 ns uncertainty | not met yet: -0.68 ns before hold repair, which follows the clock tree | `place-3` |
+| Skew, insertion | 0.6 ns; 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk) | not met: the stock tree gives about 4 ns (clk_mod) and over 6 ns (scan_clk) of latency; the planned trunk is not built yet | `cts-1` |
 | Throughput | at least 500 samples per 1000 cycles | 500 | bench `test=workload` |
 | Latency, pins to FIFO write | at most 72 clk_mod cycles | 58, measured to m_axis, so an upper bound | bench `test=workload` |
-| Size | about 32,000 cells planned | 54,135 at 63 taps; 52,409 at 47 taps, the corrected planned size | `synth-1`, `place-2` |
-| Outline | 52% starting utilization, 6:1 | 4082.40 x 680.40 um core, 52.2%, 6.00:1 | `place-2` |
-| Routing layers, supply | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | as set; floorplan check passes | `place-2` |
+| Size | about 32,000 cells planned | 54,135 at 63 taps; 51,948 at 47 taps, the corrected planned size | `synth-1`, `place-3` |
+| Outline | 52% starting utilization, 6:1 | 4082.40 x 680.40 um core, 52.1%, 6.00:1 | `place-3` |
+| Routing layers, supply | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | as set; floorplan check passes | `place-3` |
 | Static IR drop | 2% per rail | not measured: no routed design yet | |
 | Clock controllers | two pulses per capture, none in shift | 20 captures, two pulses in each domain, hclk after clk_mod, on RTL; final netlist not run | `scripts/occ_pulse` |
-| Scan | 16 chains, each in one domain | 15 clk_mod chains of 538 to 542 flops, one hclk chain of 627; shift through all 16 passes on the placed netlist | `place-2`, `scripts/scan_shift` |
+| Scan | 16 chains, each in one domain | 15 clk_mod chains of 538 to 542 flops, one hclk chain of 627; shift through all 16 passes on the placed netlist | `place-3`, `scripts/scan_shift` |
 | No unknown control output after reset | four-state simulation | 15,594 checks, 531 words, no X or Z | `scripts/four_state` |
 | Bench mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%); control 19 of 20 (95%) | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | lines 99.75%, branches 99.21% | `signoff --only coverage` |
