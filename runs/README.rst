@@ -52,11 +52,11 @@ final global-placement overflow, and area the standard-cell area (macros take an
      - \-
      - 1,006,980
    * - `cts-1 <cts-1.rst>`_
-     - stock clock tree on place-3
+     - stock clock tree and global route on place-3
      - -1.62
      - -323.6
      - \-
-     - \-
+     - 0
      - \-
      - \-
 

@@ -41,6 +41,24 @@ tree's latency to the registers behind the controller was not reported separatel
 run. The worst setup paths are the port paths (``rst_mod_n``, ``ahb_haddr``,
 ``scan_in``) and the FIFO write data, because the budgets were not moved to the built tree.
 
+Global route
+------------
+
+The same run went on into the flow's global route on the stock tree. Routing itself took
+under a minute and left no overflow, with Metal4 almost unused::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          193744         97413           50.28%             0 /  0 /  0
+    Metal3          339886        183043           53.85%             0 /  0 /  0
+    Metal4          474692         28122            5.92%             0 /  0 /  0
+    Metal5          589827         99106           16.80%             0 /  0 /  0
+    Total          1598149        407684           25.51%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 4071189 um
+
+The timing repair that follows global routing started from -2.850 ns (TNS -1433 ns), with
+the port budgets still counted from an ideal clock, and was stopped: its result would not
+carry over to the planned tree. Detailed routing did not run.
+
 Fix for the next run
 --------------------
 
@@ -70,3 +88,6 @@ repair. None of this has run yet.
    * - Clock buffers
      - 0
      - about 1,760
+   * - Global route overflow
+     - \-
+     - 0 (wire length 4.07 m)
