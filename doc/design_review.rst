@@ -135,11 +135,11 @@ fix is part of the specification.
      - high
      - ``u_occ_h`` starts only after the synchronised done of
        ``u_occ_mod``, and the capture protocol gives the order.
-     - ``scripts/occ_pulse``
+     - ``scripts/occ_pulse``, ``test=capture``
 
-Rows 3 and 5 are covered by later runs: the final-netlist run of
-``scripts/occ_pulse`` and ``scripts/clock_report.tcl`` after clock tree
-synthesis, neither of which has run yet. They stay open until those runs pass. Row 8 is
+Rows 3, 5 and 9 are covered by later runs: the final-netlist run of
+``scripts/occ_pulse``, ``scripts/clock_report.tcl`` on the planned clock
+tree, and sign-off timing with a built tree, none of which has run yet. They stay open until those runs pass. Row 8 is
 closed by the first synthesis (``runs/synth-1.rst``), which counted 54,135
 cells against 32,000 at 63 taps and set ``HB2_TAPS`` to 47, and by the second,
 at 47 taps, whose 51,948 cells are the corrected planned size.
