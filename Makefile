@@ -6,7 +6,7 @@ PYTHON ?= python3
 CONFIG := signoff/lugworm_dec.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help lint reference cases bench function early ci occ-test four-state scan-shift clean
+.PHONY: help lint reference cases bench function early ci occ-test four-state scan-shift clock-report clean
 
 help:
 	@echo "make ci          what CI runs: lock, design, bench, mutants, flow to global placement, early check, floorplan check"
@@ -57,6 +57,10 @@ four-state:
 # Scan shift through every chain of the placed netlist
 scan-shift:
 	sh scripts/scan_shift/run.sh --odb $(PLACED_ODB)
+
+# Insertion and skew per domain and leg, every mode, both corners, after the tree
+clock-report:
+	sh scripts/clock_report.sh
 
 ci: reference function occ-test four-state ci-flow early scan-shift
 	@echo "CI checks done"

@@ -709,9 +709,10 @@ The project's own scripts cover what the testbench does not.
 
 ``scripts/occ_pulse`` and ``scripts/four_state`` run on the RTL,
 ``scripts/scan_shift`` on the placed netlist, and ``scripts/check_floorplan.tcl``
-on the placed database, and all pass. ``scripts/clock_report.tcl`` needs the
-clock tree and is not written yet. The pulse and shift tests have not yet
-run on a netlist with a clock tree.
+on the placed database, and all pass. ``scripts/clock_report.tcl`` (run by
+``scripts/clock_report.sh``) has run only on the stock clock tree, which
+misses the budget (``runs/cts-1.rst``). The pulse and shift tests have not
+yet run on a netlist with a clock tree.
 
 The installed ``signoff`` command, configured in ``signoff/``, is the
 project's sign-off.

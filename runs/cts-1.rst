@@ -29,6 +29,21 @@ and ``4_cts_final.rpt`` reads::
     wns max -1.62
     tns max -323.64
 
+``scripts/clock_report.sh`` on ``4_cts.odb`` (late arrivals with derate, in ns; the
+registers inside the controllers left out, the SRAM clock pins included) missed in all six
+mode and corner runs::
+
+    func slow     clk_mod  8109 regs  insertion 3.322 / 3.489 / 5.282  skew 1.960  MISS
+    func slow     hclk      629 regs  insertion 1.667 / 1.802 / 2.414  skew 0.747  MISS
+    shift slow    scan_clk 8738 regs  insertion 2.844 / 4.492 / 6.403  skew 3.559  MISS
+    capture slow  clk_mod  8109 regs  insertion 3.802 / 3.969 / 5.763  skew 1.960  MISS
+    Clock report: 0 passed, 6 failed
+
+The latest sinks are the SRAM clock pins (``u_dly/g_bank[2].u_ram/u_sram/B_CLK`` at
+5.28 ns): the stock tree does not balance them with the flops, which alone span 3.32 to
+3.56 ns on clk_mod. With every limit scaled by 6 the same script passes all six runs, so a
+miss is the tree's and not the script's.
+
 Diagnosis
 ---------
 
@@ -76,12 +91,12 @@ repair. None of this has run yet.
    * - Figure
      - place-3 (ideal clocks)
      - cts-1 (stock tree)
-   * - clk_mod latency (ns)
+   * - clk_mod insertion, func slow (ns)
      - \-
-     - 4.02 at the worst skew pair
-   * - scan_clk latency (ns)
+     - 3.32 to 5.28 (limit 2.7), skew 1.96 (limit 0.6)
+   * - scan_clk insertion, shift slow (ns)
      - \-
-     - 6.35
+     - 2.84 to 6.40 (limit 3.5)
    * - Worst setup slack (ns)
      - +0.013
      - -1.62 (port budgets not moved)

@@ -30,7 +30,7 @@ they are not sign-off figures.
 | scan_clk, shift | 40 ns (25 MHz) | setup slack +11.21 ns after placement | `place-3` |
 | Uncertainty, derates, port budgets, drivers, loads | as the limits file | sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 (`signoff --early`) | `place-3` |
 | Hold, slow and fast corners | 0.05 ns uncertainty | not met yet: -0.68 ns before hold repair, which follows the clock tree | `place-3` |
-| Skew, insertion | 0.6 ns; 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk) | not met: the stock tree gives about 4 ns (clk_mod) and over 6 ns (scan_clk) of latency; the planned trunk is not built yet | `cts-1` |
+| Skew, insertion | 0.6 ns; 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk) | not met: the stock tree gives 3.3 to 5.3 ns (clk_mod, skew 1.96 ns) and up to 6.4 ns (scan_clk); the planned trunk is not built yet | `cts-1`, `scripts/clock_report.sh` |
 | Throughput | at least 500 samples per 1000 cycles | 500 | bench `test=workload` |
 | Latency, pins to FIFO write | at most 72 clk_mod cycles | 58, measured to m_axis, so an upper bound | bench `test=workload` |
 | Size | about 32,000 cells planned | 54,135 at 63 taps; 51,948 at 47 taps, the corrected planned size | `synth-1`, `place-3` |
