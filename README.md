@@ -57,7 +57,9 @@ the flow through global placement with its constraint, macro, supply and
 floorplan checks, and `signoff run --early` on the placed database.
 The other targets are listed by `make help`. Flow stages (`make synth`,
 `floorplan`, `place`, `cts`, `route`, `finish`) keep each stage's database
-under `build/flow` and restart from the stage whose inputs changed.
+under `build/flow`. ORFS redoes a stage when its inputs are newer than its
+database, by date rather than by content, so a fresh checkout rebuilds from
+synthesis.
 
 Tools that the project needs, all used where they are installed:
 `signoff` (the sign-off command, configured in `signoff/lugworm_dec.toml`),
@@ -95,4 +97,4 @@ netlist (16 chains, 8,725 flops), not yet on one with a clock tree. Three of the
 clk_mod controller's gate clock inverted, one delay-line macro's write clock
 inverted, and the broadcast bus register without reset), and one of the 20
 control mutants (the use-count sum register without reset); both bars are met.
-The block is **not signed off**.
+RTL freeze has not been declared. The block is **not signed off**.
