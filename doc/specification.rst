@@ -512,8 +512,10 @@ Power grid
 The grid has three layers:
 
 * Metal1 rails along the standard-cell rows.
-* Metal5 horizontal straps over the whole core. Over the macros they cross
-  every Metal4 supply pin, so the macros need no ring. On a 256x32 macro the
+* Metal5 horizontal straps over the macros, where they cross every Metal4
+  supply pin, so the macros need no ring. Over the standard cells the rails
+  join TopMetal1 directly, because core Metal5 straps blocked the rails'
+  vias to TopMetal1 (PDN-0179 in the first grid run). On a 256x32 macro the
   ``VDD!`` pins cover the 47.0 um next to the pin edge and the
   ``VDDARRAY!`` pins the 83.6 um beyond it. On the bank macro the two bands
   are 38.8 um and 18.9 um. At least one VDD strap must cross each band, and
