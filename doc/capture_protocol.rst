@@ -37,8 +37,12 @@ on ``HB2_TAPS``.
      - running at 133.33 MHz and 100 MHz
      - running at 133.33 MHz and 100 MHz
    * - ``rst_mod_n``, ``hresetn``
-     - high
-     - as the pattern gives
+     - high, or as the pattern gives, changed with ``scan_in``
+     - static
+
+In test mode each reset also reaches the other clock domain directly, so a
+reset must never change while ``scan_en`` is low. The constraints bound these
+paths by half the scan period.
 
 Note that ``clk_mod`` and ``hclk`` must run free throughout the test. The
 controllers synchronise ``scan_en`` on them and take their capture pulses

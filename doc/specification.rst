@@ -570,6 +570,36 @@ shift mode both trees carry ``scan_clk``, and the first and last registers
 of all chains must then lie within 0.8 ns (2% of 40 ns) of their mean
 arrival.
 
+The trees are built by ``flow/scripts/clock_trunk.tcl`` ahead of the tree
+builder and balanced by ``flow/scripts/clock_balance.tcl`` after it:
+
+- Both controllers are placed at the centre of the band, ``u_occ_mod`` just
+  south of its middle line and ``u_occ_h`` just north. Their own registers
+  run on the port clock behind a buffer of their own.
+- The clk_mod trunk runs along the middle line of the band. A root buffer at
+  ``u_occ_mod`` drives three repeaters to the west and three to the east, one
+  at each tap, and eight tap buffers stand one in each eighth of the band
+  (about 510 um). Every clk_mod register is moved to the tap of its eighth,
+  and the tree builder builds only the leaf trees below the taps, with a
+  fanout of 8 and a buffer every 100 um.
+- After the leaf trees, each tap is padded with buffer stages (about 0.13 ns
+  each) until the mean latency of its registers is within 65 ps of the
+  latest tap as first measured. The centre taps take the most padding.
+- Each SRAM clock pin is taken off the tree builder and gets a buffer chain
+  of its own from its tap, padded like the taps, so that the macro is clocked
+  with the registers beside it.
+- The hclk tree has one tap at the centre of its registers, below a root
+  buffer at ``u_occ_h``, and is padded to the same latency as the clk_mod
+  taps.
+- ``scan_clk`` is buffered at its west port and every 500 um along the band
+  to the two controllers.
+- The trunk and ``scan_clk`` nets have twice the width and spacing.
+
+The reset trees that placement builds from single-drive buffers are resized
+to ``sg13g2_buf_8`` with the clock tree, because ``rst_mod_n`` and ``hresetn``
+are timed to every register (recovery and removal) and cross the whole
+strip.
+
 
 Timing budget
 -------------

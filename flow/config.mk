@@ -70,9 +70,17 @@ export HOLD_SLACK_MARGIN = 0.05
 # 64 fF limit without one
 export CAP_MARGIN = 10
 
-# Clock tree: the fanout limit of 8 binds the tree too
+# Clock tree: the project's trunk, tap buffers, controller placement and
+# scan_clk route first; the tree builder then builds only the leaf trees below
+# the taps (clock_trunk.tcl sets CTS_ARGS). Afterwards the SRAM clock pins go
+# onto leaf nets, the taps are padded to one latency, and the constraints are
+# read again with the tree built before setup and hold repair
+# (clock_balance.tcl). The fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(LUGWORM_SCRIPTS)/clock_trunk.tcl
+export POST_CTS_TCL = $(LUGWORM_SCRIPTS)/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(LUGWORM_SCRIPTS)/global_route_layers.tcl

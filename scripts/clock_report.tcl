@@ -26,6 +26,7 @@ set skew_limit 0.6
 set controller_limit [expr {0.2 + 0.45}]
 set tree_limit 2.0
 set scan_route_limit 0.8
+set chain_end_limit [expr {0.02 * 40.0}]
 if {$scale != 1.0} {
     puts "Clock $mode $corner: every limit scaled by $scale"
 }
@@ -97,26 +98,13 @@ if {[grt::have_routes]} {
 sta::worst_slack_cmd max
 puts "Clock $mode $corner: [file tail $odb], wires from $wires, late rise arrivals with derate"
 
-# Return {clock ns} for the latest rising arrival of each clock at a pin
+# Latest rising arrival of each clock at a pin, as {clock ns}
+source flow/scripts/clock_util.tcl
 proc arrivals {pin_name} {
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
+    if {[get_pins -quiet $pin_name] eq ""} {
         give_up "no pin $pin_name"
     }
-    set found {}
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
-            continue
-        }
-        set time [expr {[$path arrival] * 1e9}]
-        if {![dict exists $found $clock] || $time > [dict get $found $clock]} {
-            dict set found $clock $time
-        }
-    }
-    $paths finish
-    return $found
+    return [lw_clock_arrivals $pin_name]
 }
 
 # Arrival of one clock at a pin
@@ -191,6 +179,57 @@ if {[info exists latest(scan_clk)]} {
         set time [arrival $controller/u_test_or/u_cell/A scan_clk]
         puts "Clock $mode $corner scan_clk: port to $controller OR input [judge $time $scan_route_limit]"
     }
+}
+
+# Chain-end registers in shift mode
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+if {$mode eq "shift"} {
+    set block [ord::get_db_block]
+    set ends {}
+    foreach port [$block getBTerms] {
+        set name [$port getName]
+        if {[string match scan_in* $name]} {
+            set queue [list [$port getNet]]
+            while {[llength $queue]} {
+                set queue [lassign $queue net]
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[$iterm isOutputSignal]} {
+                        continue
+                    } elseif {[is_buffer $inst]} {
+                        lappend queue [[$inst findITerm X] getNet]
+                    } else {
+                        lappend ends [$inst getName]/CLK
+                    }
+                }
+            }
+        } elseif {[string match scan_out* $name]} {
+            set net [$port getNet]
+            while {1} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    give_up "no driver for $name"
+                }
+                set inst [$driver getInst]
+                if {![is_buffer $inst]} {
+                    lappend ends [$inst getName]/CLK
+                    break
+                }
+                set net [[$inst findITerm A] getNet]
+            }
+        }
+    }
+    set ends [lsort -unique $ends]
+    if {[llength $ends] < 32} {
+        give_up "only [llength $ends] chain-end registers found for 16 chains"
+    }
+    set times [lmap name $ends {arrival $name scan_clk}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set spread [tcl::mathfunc::max {*}[lmap time $times {expr {abs($time - $mean)}}]]
+    puts [format "Clock %s %s scan_clk: %d chain-end registers, mean %.3f ns, largest distance from the mean %s" \
+        $mode $corner [llength $ends] $mean [judge $spread $chain_end_limit]]
 }
 
 if {$failures} {

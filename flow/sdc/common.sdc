@@ -70,3 +70,12 @@ set_false_path -hold -from [get_clocks clk_mod] -to [get_clocks hclk]
 # Same bound from the fabric side
 set_max_delay -ignore_clock_latency 10.0 -from [get_clocks hclk] -to [get_clocks clk_mod]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_mod]
+
+# In test mode each reset_sync passes its raw reset into the other domain. The
+# tester changes the resets only with the shift data, so they are static
+# through every capture. These paths are bounded like the other test-clock
+# crossings, by half the scan period, and their hold check is dropped.
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports rst_mod_n] -to [get_clocks hclk]
+set_false_path -hold -from [get_ports rst_mod_n] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports hresetn] -to [get_clocks clk_mod]
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk_mod]

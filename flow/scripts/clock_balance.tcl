@@ -1,0 +1,198 @@
+# Clock tree balance and repair
+
+source $::env(LUGWORM_SCRIPTS)/clock_util.tcl
+
+set block [ord::get_db_block]
+set ::lw_block $block
+set ::lw_dbu [$block getDbUnitsPerMicron]
+set fanout_limit 8
+
+# Give each SRAM clock pin a buffer chain of its own from its tap, three stages
+# to start with and padded below to the registers' latency. The tree's leaf
+# nets are full at the fanout limit.
+proc sram_tap {clock x} {
+    if {$clock eq "hclk"} {
+        return lw_hc_tap
+    }
+    set k [expr {int(floor(($x - $::core_x0) / $::tap_pitch))}]
+    return lw_cm_tap_[expr {max(0, min(7, $k))}]
+}
+
+set core [$block getCoreArea]
+set ::core_x0 [lw_um_of [$core xMin]]
+set ::tap_pitch [expr {([lw_um_of [$core xMax]] - $::core_x0) / 8.0}]
+set ::sram_pins {}
+foreach {clock macro_pins} [list clk_mod $::env(LUGWORM_CLK_MOD_MACRO_PINS) hclk $::env(LUGWORM_HCLK_MACRO_PINS)] {
+    foreach name $macro_pins {
+        set iterm [lw_find_iterm $name]
+        lassign [lw_iterm_xy $iterm] x y
+        set tap [sram_tap $clock $x]
+        set tap_inst [$block findInst $tap]
+        set box [$tap_inst getBBox]
+        set tap_x [lw_um_of [$box xMin]]
+        set tap_y [lw_um_of [$box yMin]]
+        set net [$block findNet $tap]
+        set stem [string map {/ _ [ _ ] _ . _} $name]
+        for {set stage 1} {$stage <= 3} {incr stage} {
+            set out [lw_net lw_sram_${stem}_$stage]
+            lw_buffer sg13g2_buf_4 lw_sram_${stem}_$stage \
+                [expr {$tap_x + ($x - $tap_x) * $stage / 3.0}] [expr {$tap_y + ($y - $tap_y) * $stage / 3.0}] $net $out
+            set net $out
+        }
+        $iterm connect $net
+        dict set ::sram_pins $name $clock
+        utl::info FLW 941 [format "Clock balance: %s on %s from %s, %.0f um" $name $clock $tap \
+            [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
+    }
+}
+
+# Add one buffer at an SRAM clock pin
+proc pad_pin {name} {
+    set iterm [lw_find_iterm $name]
+    set net [$iterm getNet]
+    set stem [string map {/ _ [ _ ] _ . _} $name]
+    set index 4
+    while {[$::lw_block findInst lw_sram_${stem}_$index] ne "NULL"} {
+        incr index
+    }
+    lassign [lw_iterm_xy $iterm] x y
+    set out [lw_net lw_sram_${stem}_$index]
+    $iterm disconnect
+    $iterm connect $out
+    lw_buffer sg13g2_buf_4 lw_sram_${stem}_$index $x $y $net $out
+}
+
+# Measure the mean register latency below each tap
+set_propagated_clock [all_clocks]
+proc measure {} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set means {}
+    foreach root [concat [lmap k {0 1 2 3 4 5 6 7} {format lw_cm_tap_%d $k}] lw_hc_tap] {
+        set clock [expr {$root eq "lw_hc_tap" ? "hclk" : "clk_mod"}]
+        lassign [lw_tree_below [$::lw_block findNet $root]] leaf_nets sinks
+        set sum 0.0
+        set count 0
+        foreach iterm $sinks {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                continue
+            }
+            set name [format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            set found [lw_clock_arrivals $name]
+            if {![dict exists $found $clock]} {
+                utl::error FLW 942 "Clock balance: no $clock arrival at $name"
+            }
+            set sum [expr {$sum + [dict get $found $clock]}]
+            incr count
+        }
+        if {!$count} {
+            utl::error FLW 943 "Clock balance: no registers below $root"
+        }
+        dict set means $root [expr {$sum / $count}]
+    }
+    return $means
+}
+
+# Add one pad buffer ahead of a tap
+proc pad_tap {root} {
+    set tap [$::lw_block findInst $root]
+    set input [$tap findITerm A]
+    set net [$input getNet]
+    set index 0
+    while {[$::lw_block findInst ${root}_pad_$index] ne "NULL"} {
+        incr index
+    }
+    lassign [lw_iterm_xy $input] x y
+    set out [lw_net ${root}_pad_${index}_net]
+    $input disconnect
+    $input connect $out
+    lw_buffer sg13g2_buf_4 ${root}_pad_$index [expr {$x - 8}] $y $net $out
+}
+
+# Pad every tap to the latest clk_mod tap as first measured, hclk included,
+# to within half a pad stage (0.13 ns). A target that follows the latest tap
+# climbs with every overshoot.
+set tolerance 0.065
+for {set round 0} {$round < 12} {incr round} {
+    set means [measure]
+    set clk_mod_means [lmap k {0 1 2 3 4 5 6 7} {dict get $means lw_cm_tap_$k}]
+    if {$round == 0} {
+        set target [tcl::mathfunc::max {*}$clk_mod_means]
+    }
+    set clk_mod_mean [expr {[tcl::mathop::+ {*}$clk_mod_means] / 8.0}]
+    utl::info FLW 944 [format "Clock balance round %d: clk_mod tap means %s ns, hclk mean %.3f ns" \
+        $round [join [lmap t $clk_mod_means {format %.3f $t}] " "] [dict get $means lw_hc_tap]]
+    set padded 0
+    for {set k 0} {$k < 8} {incr k} {
+        if {$target - [lindex $clk_mod_means $k] > $tolerance} {
+            pad_tap lw_cm_tap_$k
+            incr padded
+        }
+    }
+    if {$target - [dict get $means lw_hc_tap] > $tolerance} {
+        pad_tap lw_hc_tap
+        incr padded
+    }
+    dict for {name clock} $::sram_pins {
+        set arrival [dict get [lw_clock_arrivals $name] $clock]
+        if {$round == 0 || $target - $arrival > $tolerance} {
+            utl::info FLW 946 [format "Clock balance round %d: %s at %.3f ns" $round $name $arrival]
+        }
+        if {$target - $arrival > $tolerance} {
+            pad_pin $name
+            incr padded
+        }
+    }
+    if {!$padded} {
+        break
+    }
+}
+if {$padded} {
+    utl::warn FLW 945 "Clock balance: taps still short after $round rounds"
+}
+
+detailed_placement
+
+# Strengthen the reset trees. Placement built them from single-drive buffers,
+# ten deep across the strip, and setup repair keeps each cell's footprint.
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set resized 0
+foreach port {rst_mod_n hresetn} {
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend queue [[$inst findITerm X] getNet]
+            if {[[$inst getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} {
+                $inst swapMaster $strong
+                incr resized
+            }
+        }
+    }
+}
+utl::info FLW 947 "Clock balance: $resized reset tree buffers resized to sg13g2_buf_8"
+
+# Read the constraints again with the tree built, so that the port budgets
+# count from its mean arrival, then repair setup and hold
+set ::clock_tree_built 1
+set ::env(LUGWORM_SDC_DIR) $::env(LUGWORM_ROOT)/flow/sdc
+source $::env(LUGWORM_SDC_DIR)/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 4 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 4 -endpoint_path_count 1 -digits 3
+orfs_write_db $::env(RESULTS_DIR)/4_1_balanced.odb
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,227 @@
+# Clock trunks and controller placement
+
+source $::env(LUGWORM_SCRIPTS)/clock_util.tcl
+
+set block [ord::get_db_block]
+set ::lw_block $block
+set ::lw_dbu [$block getDbUnitsPerMicron]
+
+set core [$block getCoreArea]
+set core_x0 [lw_um_of [$core xMin]]
+set core_x1 [lw_um_of [$core xMax]]
+set core_y0 [lw_um_of [$core yMin]]
+set core_y1 [lw_um_of [$core yMax]]
+set core_w [expr {$core_x1 - $core_x0}]
+
+# The logic band lies between the two macro rows
+set band_y0 $core_y0
+set band_y1 $core_y1
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set y0 [lw_um_of [$box yMin]]
+    set y1 [lw_um_of [$box yMax]]
+    if {$y0 - $core_y0 < $core_y1 - $y1} {
+        set band_y0 [expr {max($band_y0, $y1)}]
+    } else {
+        set band_y1 [expr {min($band_y1, $y0)}]
+    }
+}
+set band_mid [expr {($band_y0 + $band_y1) / 2.0}]
+set centre_x [expr {($core_x0 + $core_x1) / 2.0}]
+utl::info FLW 910 [format "Clock structure: band %.1f to %.1f um, centre x %.1f um" $band_y0 $band_y1 $centre_x]
+
+# Move both controllers to the band centre
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_occ_mod/* $name]} {
+        lw_place $inst [expr {$centre_x - 8}] [expr {$band_mid - 12}]
+        incr moved
+    } elseif {[string match u_occ_h/* $name]} {
+        lw_place $inst [expr {$centre_x - 8}] [expr {$band_mid + 12}]
+        incr moved
+    }
+}
+if {$moved < 20} {
+    utl::error FLW 911 "Clock structure: only $moved controller cells found"
+}
+utl::info FLW 912 "Clock structure: $moved controller cells moved to the band centre"
+
+# Buffer the controllers' own registers, which run on the free-running port
+# clock, so that each port net carries only the mux, the gate and one buffer
+foreach {port controller dy} {clk_mod u_occ_mod -12 hclk u_occ_h 12} {
+    set net [[$block findBTerm $port] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[lw_is_register $inst]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 0} {
+        utl::error FLW 913 "Clock structure: no controller register on $port"
+    }
+    lw_buffer_loads sg13g2_buf_4 lw_${port}_occ_regs [expr {$centre_x - 20}] [expr {$band_mid + $dy}] $loads
+    utl::info FLW 914 "Clock structure: [llength $loads] controller registers of $port behind their own buffer"
+}
+
+# Split a controller's sinks into registers and SRAMs
+proc controller_sinks {controller} {
+    set mux [$::lw_block findInst $controller/u_mode_mux/u_cell]
+    if {$mux eq "NULL"} {
+        utl::error FLW 915 "Clock structure: no mode mux in $controller"
+    }
+    set net [[$mux findITerm X] getNet]
+    set registers {}
+    set macros {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $iterm
+        } elseif {[lw_is_register $inst]} {
+            lappend registers $iterm
+        } else {
+            utl::error FLW 916 "Clock structure: [$inst getName]/[[$iterm getMTerm] getName] on the $controller clock is neither register nor macro"
+        }
+    }
+    return [list $net $registers $macros]
+}
+
+# Build the clk_mod trunk, one tap for each eighth of the band
+set tap_count 8
+set tap_pitch [expr {$core_w / $tap_count}]
+lassign [controller_sinks u_occ_mod] root_net registers macros
+foreach iterm [concat $registers $macros] {
+    $iterm disconnect
+}
+set trunk_c [lw_net lw_cm_trunk_c]
+lw_buffer sg13g2_buf_16 lw_cm_root $centre_x $band_mid $root_net $trunk_c
+
+set taps {}
+for {set k 0} {$k < $tap_count} {incr k} {
+    lappend taps [expr {$core_x0 + ($k + 0.5) * $tap_pitch}]
+}
+# A repeater at each tap but the end one drives the next repeater and its own
+# tap, so the centre taps come early and are padded after the leaf trees
+set tap_input {}
+foreach side {w e} order {{3 2 1 0} {4 5 6 7}} {
+    set from $trunk_c
+    set last [lindex $order end]
+    foreach k $order {
+        set x [lindex $taps $k]
+        if {$k == $last} {
+            dict set tap_input $k $from
+            break
+        }
+        set net [lw_net lw_cm_trunk_$k]
+        lw_buffer sg13g2_buf_16 lw_cm_repeater_$k $x $band_mid $from $net
+        dict set tap_input $k $net
+        set from $net
+    }
+}
+set tap_nets {}
+for {set k 0} {$k < $tap_count} {incr k} {
+    set net [lw_net lw_cm_tap_$k]
+    lw_buffer sg13g2_buf_16 lw_cm_tap_$k [lindex $taps $k] [expr {$band_mid - 6}] [dict get $tap_input $k] $net
+    lappend tap_nets $net
+}
+# Move each register to its tap
+set per_tap [lrepeat $tap_count 0]
+foreach iterm $registers {
+    lassign [lw_iterm_xy $iterm] x y
+    set k [expr {int(floor(($x - $core_x0) / $tap_pitch))}]
+    set k [expr {max(0, min($tap_count - 1, $k))}]
+    $iterm connect [lindex $tap_nets $k]
+    lset per_tap $k [expr {[lindex $per_tap $k] + 1}]
+}
+utl::info FLW 917 "Clock structure: clk_mod trunk with $tap_count taps, registers per tap $per_tap, [llength $macros] SRAM clock pins held for the leaf nets"
+
+# Hold the SRAM clock pins back from the tree builder, which would balance them
+# on a tree of their own; clock_balance.tcl hangs them on leaf nets
+set ::env(LUGWORM_CLK_MOD_MACRO_PINS) [lw_iterm_names $macros]
+
+# Build the hclk root and its tap at the registers' centre
+lassign [controller_sinks u_occ_h] root_net registers macros
+foreach iterm [concat $registers $macros] {
+    $iterm disconnect
+}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $registers {
+    lassign [lw_iterm_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set hclk_x [expr {$sum_x / [llength $registers]}]
+set hclk_y [expr {$sum_y / [llength $registers]}]
+set hclk_trunk [lw_net lw_hc_trunk]
+lw_buffer sg13g2_buf_16 lw_hc_root $centre_x [expr {$band_mid + 6}] $root_net $hclk_trunk
+set hclk_tap [lw_net lw_hc_tap]
+lw_buffer sg13g2_buf_16 lw_hc_tap $hclk_x $hclk_y $hclk_trunk $hclk_tap
+foreach iterm $registers {
+    $iterm connect $hclk_tap
+}
+utl::info FLW 918 [format "Clock structure: hclk tap at %.1f %.1f um for %d registers, %d SRAM clock pins held" \
+    $hclk_x $hclk_y [llength $registers] [llength $macros]]
+set ::env(LUGWORM_HCLK_MACRO_PINS) [lw_iterm_names $macros]
+
+# Buffer scan_clk from the west port to the controllers every 500 um
+set port [$block findBTerm scan_clk]
+set net [$port getNet]
+set loads {}
+foreach iterm [$net getITerms] {
+    lappend loads $iterm
+}
+if {[llength $loads] != 2} {
+    utl::error FLW 919 "Clock structure: scan_clk has [llength $loads] loads, expected the two controllers"
+}
+lassign [lw_bterm_xy $port] port_x port_y
+set from $net
+set x [expr {$core_x0 + 4}]
+set y $port_y
+set index 0
+set scan_nets {}
+while {1} {
+    set next [lw_net lw_scan_clk_$index]
+    lw_buffer sg13g2_buf_16 lw_scan_clk_$index $x $y $from $next
+    lappend scan_nets $next
+    set from $next
+    incr index
+    if {$x >= $centre_x - 60} {
+        break
+    }
+    set x [expr {min($x + 500.0, $centre_x - 60)}]
+    set y $band_mid
+}
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $from
+}
+utl::info FLW 920 "Clock structure: scan_clk through $index buffers from the west port to both controllers"
+
+# Give trunk and scan_clk nets double width and spacing
+set ndr [create_ndr -name LW_CLOCK_2W2S -spacing *2 -width *2]
+foreach net [concat [list $trunk_c $hclk_trunk] $scan_nets] {
+    assign_ndr -ndr LW_CLOCK_2W2S -net [$net getName]
+}
+for {set k 0} {$k < $tap_count} {incr k} {
+    if {[$block findNet lw_cm_trunk_$k] ne "NULL"} {
+        assign_ndr -ndr LW_CLOCK_2W2S -net lw_cm_trunk_$k
+    }
+}
+
+# Build only the leaf trees below the taps. The tree builder skips a net whose
+# driver is one of its own buffers, so the taps' buf_16 stays off its list.
+set ::env(CTS_ARGS) [list -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets \
+    -clk_nets [concat [lmap net $tap_nets {$net getName}] lw_hc_tap]]
+utl::info FLW 921 "Clock structure: CTS_ARGS $::env(CTS_ARGS)"
