@@ -6,7 +6,8 @@ PYTHON ?= python3
 CONFIG := signoff/lugworm_dec.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help lint reference cases bench function early ci occ-test four-state scan-shift clock-report clean
+.PHONY: help lint reference cases bench function early ci occ-test four-state scan-shift clock-report clean \
+	clock-final occ-final scan-final signoff
 
 help:
 	@echo "make ci          what CI runs: lock, design, bench, mutants, flow to global placement, early check, floorplan check"
@@ -14,6 +15,8 @@ help:
 	@echo "make reference   self-test of the Python reference model"
 	@echo "make cases       regenerate tests/cases from the model"
 	@echo "make synth | floorplan | place | cts | route | finish   flow stages (build/flow)"
+	@echo "make views       hand-off views of the final database (build/views)"
+	@echo "make signoff     flow to GDS, views, the sign-off command and the final-netlist scripts"
 
 # Reference model
 reference:
@@ -40,6 +43,7 @@ function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 include flow/flow.mk
+include flow/views.mk
 
 # Early constraint check on the globally placed database
 early:
@@ -61,6 +65,40 @@ scan-shift:
 # Insertion and skew per domain and leg, every mode, both corners, after the tree
 clock-report:
 	sh scripts/clock_report.sh
+
+# Checks of the routed design: clock report, pulse test and scan shift on the
+# final netlist
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_NETLIST = build/final/lugworm_dec.v
+
+$(FINAL_NETLIST): $(FINAL_ODB)
+	mkdir -p $(@D)
+	SCAN_SHIFT_ODB=$(FINAL_ODB) SCAN_SHIFT_NETLIST=$@ \
+		openroad -exit -no_init -threads 4 -no_splash scripts/scan_shift/write_netlist.tcl > build/final/netlist.log 2>&1
+
+clock-final:
+	LUGWORM_CHECK_ODB=$(FINAL_ODB) sh scripts/clock_report.sh
+
+occ-final: $(FINAL_NETLIST)
+	sh scripts/occ_pulse/run.sh --q-delay 0.1 --mod-probe dut.lw_cm_tap_0 --h-probe dut.lw_hc_tap \
+		--out build/occ_pulse_final $(FINAL_NETLIST)
+
+scan-final:
+	sh scripts/scan_shift/run.sh --odb $(FINAL_ODB) --q-delay 0.1 --out build/scan_shift_final
+
+# Everything from a clean checkout: the flow to GDS, the hand-off views, the
+# sign-off command and the project's own scripts. A failing step does not stop
+# the others; the target fails at the end if any did.
+signoff:
+	$(MAKE) finish FLOW_THREADS=$(FLOW_THREADS)
+	$(MAKE) views
+	failed=""; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
+	for check in clock-final occ-final scan-final four-state occ-test; do \
+		$(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 ci: reference function occ-test four-state ci-flow early scan-shift
 	@echo "CI checks done"

@@ -7,6 +7,7 @@ mod_probe=""
 h_probe=""
 plusargs=""
 files=""
+q_delay=""
 
 usage() {
     cat <<EOF
@@ -16,6 +17,8 @@ usage: scripts/occ_pulse/run.sh [options] [file.v ...]
   --tolerance NS     allowed shortfall on pulse width and spacing (default 0)
   --captures N       number of shift and capture cycles (default 20)
   --seed N           seed for the capture phases (default 1)
+  --q-delay NS       flop output delay in a copy of the kit cell models, for a
+                     netlist with a clock tree (default none)
   --out DIR          work folder (default build/occ_pulse)
 Without files the repository RTL is used. The kit cell and SRAM models are
 always added from \$PDK_ROOT.
@@ -34,6 +37,7 @@ while [ $# -gt 0 ]; do
         --tolerance) plusargs="$plusargs +tolerance=$2"; shift 2 ;;
         --captures) plusargs="$plusargs +captures=$2"; shift 2 ;;
         --seed) plusargs="$plusargs +seed=$2"; shift 2 ;;
+        --q-delay) q_delay="$2"; shift 2 ;;
         --out) out="$2"; shift 2 ;;
         -h|--help) usage; exit 0 ;;
         -*) usage; fail "unknown option $1" ;;
@@ -60,6 +64,12 @@ for f in $files $models; do
 done
 
 mkdir -p "$out" || fail "cannot create $out"
+
+# Give the flops an output delay
+if [ -n "$q_delay" ]; then
+    models=$(echo "$models" | sed "s|$cells/sg13g2_stdcell.v|$out/sg13g2_stdcell_q_delay.v|")
+    sh "$root/scripts/q_delay_models.sh" "$q_delay" "$out/sg13g2_stdcell_q_delay.v" || fail "no Q-delay models"
+fi
 
 # Write the probe paths; a netlist path may hold escaped names with spaces
 probes="$out/occ_pulse_probes.vh"

@@ -88,11 +88,7 @@ cat "$out/trace.log"
 # Give the flops a Q delay in a copy of the cell models
 if [ -n "$q_delay" ]; then
     cell_models="$out/sg13g2_stdcell_q_delay.v"
-    sed "s/buf (Q\(_N\)\{0,1\}, int_fwire_IQ\(N\)\{0,1\});/buf #($q_delay) (Q\1, int_fwire_IQ\2);/" \
-        "$cells/sg13g2_stdcell.v" > "$cell_models" || fail "cannot write $cell_models"
-    changed=$(grep -c "buf #($q_delay) (Q" "$cell_models")
-    [ "$changed" -gt 0 ] || fail "no flop output found for the Q delay"
-    echo "scan_shift: Q delay of $q_delay ns on $changed flop and latch outputs"
+    sh "$root/scripts/q_delay_models.sh" "$q_delay" "$cell_models" || fail "no Q-delay models"
 fi
 
 # Compile
