@@ -123,14 +123,28 @@ reason = "settings and status words are held stable from the request toggle unti
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["scan_en", "u_occ_mod.done"]
-reason = "scan_en is asynchronous to both functional clocks; the hclk controller waits for the synchronised done of the clk_mod controller"
+from = ["u_occ_mod.done"]
+reason = "the hclk controller waits for the synchronised done of the clk_mod controller"
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_mod_n"]
+to = ["u_cfg_sync.u_mod_reset_sync.*", "u_fifo.u_write_reset_sync.*", "u_stat_sync.u_mod_reset_sync.*"]
+modes = ["func"]
+reason = "rst_mod_n enters the hclk domain only through reset_sync, which synchronises assertion and release and is used as a flush"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_cfg_sync.u_h_reset_sync.*", "u_fifo.u_read_reset_sync.*", "u_stat_sync.u_h_reset_sync.*"]
+modes = ["func"]
+reason = "hresetn enters the clk_mod domain only through reset_sync, which synchronises assertion and release and is used as a flush"
+
+[[crossing]]
+scheme = "other"
 from = ["rst_mod_n", "hresetn"]
 modes = ["func"]
-reason = "each reset enters the other domain only through reset_sync, which synchronises assertion and release and is used as a flush"
+reason = "in its own domain each reset is released on an edge of that domain's clock by its source and is timed at every register as an input, with recovery and removal checks"
 
 [[crossing]]
 scheme = "other"
@@ -142,3 +156,9 @@ reason = "in test mode reset_sync passes the raw reset, so both resets are contr
 scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is held for the whole of every mode"
+
+# Inputs that the register map does not use
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "register accesses are single transfers, so SEQ and NONSEQ are taken alike, and no writable field is wider than 8 bits"
