@@ -6,7 +6,9 @@ WNS and TNS are setup and recovery figures at the slow corner (1.08 V, 125 C) in
 of clk_mod and hclk, with scan flops, 5% derates and the setup uncertainties. Hold is the
 flow's own figure over both corners with ideal clocks, before hold repair. Overflow is the
 final global-placement overflow, and area the standard-cell area (macros take another
-628,089 um2). A dash marks a figure that the stage reached does not give.
+628,089 um2). From ``cts-2`` on, the figures are the flow's after global routing and its
+repair, with the clocks propagated, and overflow is global routing's. A dash marks a figure
+that the stage reached does not give.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +58,14 @@ final global-placement overflow, and area the standard-cell area (macros take an
      - -1.62
      - -323.6
      - \-
+     - 0
+     - \-
+     - \-
+   * - `cts-2 <cts-2.rst>`_
+     - project clock trunks and global route on place-3
+     - 0.050
+     - 0
+     - 0.053 (after repair)
      - 0
      - \-
      - \-
