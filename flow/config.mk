@@ -85,3 +85,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(LUGWORM_SCRIPTS)/global_route_layers.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Finish: plain names for the SPEF
+export PRE_FINAL_REPORT_TCL = $(LUGWORM_SCRIPTS)/final_names.tcl

@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 # Run one of the project's scripts in the flow's settings
 flow_script = $(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3)
 
-.PHONY: synth floorplan place place-check place-image cts route finish ci-flow check-floorplan flow-clean
+.PHONY: synth floorplan place place-check place-image final-image cts route finish ci-flow check-floorplan flow-clean
 
 synth:
 	$(ORFS) synth
@@ -45,6 +45,11 @@ place-image: place
 		LUGWORM_CHECK_ODB=$(FLOW_RESULTS)/3_place.odb LUGWORM_IMAGE_DEF=$(FLOW_RESULTS)/3_place_image.def)
 	QT_QPA_PLATFORM=offscreen LUGWORM_IMAGE_DEF=$(FLOW_RESULTS)/3_place_image.def \
 		LUGWORM_IMAGE_PNG=$(CURDIR)/runs/placed.png klayout -zz -r $(FLOW_SCRIPTS)/placed_image.py
+
+# Picture of the routed design
+final-image:
+	QT_QPA_PLATFORM=offscreen LUGWORM_IMAGE_GDS=$(FLOW_RESULTS)/6_final.gds \
+		LUGWORM_IMAGE_PNG=$(CURDIR)/runs/routed.png klayout -zz -r $(FLOW_SCRIPTS)/final_image.py
 
 cts: place
 	$(ORFS) cts

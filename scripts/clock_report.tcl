@@ -87,8 +87,13 @@ source $flow_home/platforms/ihp-sg13g2/setRC.tcl
 read_sdc flow/sdc/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Estimate wires as the flow did
-if {[grt::have_routes]} {
+# Read the routed design's extracted parasitics where the flow wrote them,
+# else estimate wires as the flow did
+set spef [file rootname $odb].spef
+if {[file readable $spef]} {
+    read_spef $spef
+    set wires "extracted parasitics ([file tail $spef])"
+} elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
     set wires "global routes"
 } else {

@@ -27,14 +27,13 @@ foreach {clock macro_pins} [list clk_mod $::env(LUGWORM_CLK_MOD_MACRO_PINS) hclk
         set iterm [lw_find_iterm $name]
         lassign [lw_iterm_xy $iterm] x y
         set tap [sram_tap $clock $x]
-        set tap_inst [$block findInst $tap]
-        set box [$tap_inst getBBox]
+        set box [[[[$block findNet $tap] getFirstOutput] getInst] getBBox]
         set tap_x [lw_um_of [$box xMin]]
         set tap_y [lw_um_of [$box yMin]]
         set net [$block findNet $tap]
-        set stem [string map {/ _ [ _ ] _ . _} $name]
+        set stem [string map {\\ "" / _ [ _ ] _ . _} $name]
         for {set stage 1} {$stage <= 3} {incr stage} {
-            set out [lw_net lw_sram_${stem}_$stage]
+            set out [lw_net lw_sram_${stem}_${stage}_net]
             lw_buffer sg13g2_buf_4 lw_sram_${stem}_$stage \
                 [expr {$tap_x + ($x - $tap_x) * $stage / 3.0}] [expr {$tap_y + ($y - $tap_y) * $stage / 3.0}] $net $out
             set net $out
@@ -50,13 +49,13 @@ foreach {clock macro_pins} [list clk_mod $::env(LUGWORM_CLK_MOD_MACRO_PINS) hclk
 proc pad_pin {name} {
     set iterm [lw_find_iterm $name]
     set net [$iterm getNet]
-    set stem [string map {/ _ [ _ ] _ . _} $name]
+    set stem [string map {\\ "" / _ [ _ ] _ . _} $name]
     set index 4
     while {[$::lw_block findInst lw_sram_${stem}_$index] ne "NULL"} {
         incr index
     }
     lassign [lw_iterm_xy $iterm] x y
-    set out [lw_net lw_sram_${stem}_$index]
+    set out [lw_net lw_sram_${stem}_${index}_net]
     $iterm disconnect
     $iterm connect $out
     lw_buffer sg13g2_buf_4 lw_sram_${stem}_$index $x $y $net $out
@@ -95,7 +94,7 @@ proc measure {} {
 
 # Add one pad buffer ahead of a tap
 proc pad_tap {root} {
-    set tap [$::lw_block findInst $root]
+    set tap [[[$::lw_block findNet $root] getFirstOutput] getInst]
     set input [$tap findITerm A]
     set net [$input getNet]
     set index 0
