@@ -131,7 +131,7 @@ foreach side {w e} order {{3 2 1 0} {4 5 6 7}} {
 set tap_nets {}
 for {set k 0} {$k < $tap_count} {incr k} {
     set net [lw_net lw_cm_tap_$k]
-    lw_buffer sg13g2_buf_16 lw_cm_tap_$k [lindex $taps $k] [expr {$band_mid - 6}] [dict get $tap_input $k] $net
+    lw_buffer sg13g2_buf_16 lw_cm_tap_driver_$k [lindex $taps $k] [expr {$band_mid - 6}] [dict get $tap_input $k] $net
     lappend tap_nets $net
 }
 # Move each register to its tap
@@ -166,7 +166,7 @@ set hclk_y [expr {$sum_y / [llength $registers]}]
 set hclk_trunk [lw_net lw_hc_trunk]
 lw_buffer sg13g2_buf_16 lw_hc_root $centre_x [expr {$band_mid + 6}] $root_net $hclk_trunk
 set hclk_tap [lw_net lw_hc_tap]
-lw_buffer sg13g2_buf_16 lw_hc_tap $hclk_x $hclk_y $hclk_trunk $hclk_tap
+lw_buffer sg13g2_buf_16 lw_hc_tap_driver $hclk_x $hclk_y $hclk_trunk $hclk_tap
 foreach iterm $registers {
     $iterm connect $hclk_tap
 }
@@ -174,7 +174,8 @@ utl::info FLW 918 [format "Clock structure: hclk tap at %.1f %.1f um for %d regi
     $hclk_x $hclk_y [llength $registers] [llength $macros]]
 set ::env(LUGWORM_HCLK_MACRO_PINS) [lw_iterm_names $macros]
 
-# Buffer scan_clk from the west port to the controllers every 500 um
+# Buffer scan_clk at the west port and then in equal hops of at most 700 um
+# to the controllers
 set port [$block findBTerm scan_clk]
 set net [$port getNet]
 set loads {}
@@ -185,28 +186,24 @@ if {[llength $loads] != 2} {
     utl::error FLW 919 "Clock structure: scan_clk has [llength $loads] loads, expected the two controllers"
 }
 lassign [lw_bterm_xy $port] port_x port_y
+set start_x [expr {$core_x0 + 4}]
+set end_x [expr {$centre_x - 60}]
+set hops [expr {int(ceil(($end_x - $start_x) / 700.0))}]
 set from $net
-set x [expr {$core_x0 + 4}]
-set y $port_y
-set index 0
 set scan_nets {}
-while {1} {
+for {set index 0} {$index <= $hops} {incr index} {
     set next [lw_net lw_scan_clk_$index]
-    lw_buffer sg13g2_buf_16 lw_scan_clk_$index $x $y $from $next
+    set x [expr {$start_x + ($end_x - $start_x) * $index / double($hops)}]
+    set y [expr {$index == 0 ? $port_y : $band_mid}]
+    lw_buffer sg13g2_buf_16 lw_scan_clk_buffer_$index $x $y $from $next
     lappend scan_nets $next
     set from $next
-    incr index
-    if {$x >= $centre_x - 60} {
-        break
-    }
-    set x [expr {min($x + 500.0, $centre_x - 60)}]
-    set y $band_mid
 }
 foreach iterm $loads {
     $iterm disconnect
     $iterm connect $from
 }
-utl::info FLW 920 "Clock structure: scan_clk through $index buffers from the west port to both controllers"
+utl::info FLW 920 "Clock structure: scan_clk through [expr {$hops + 1}] buffers from the west port to both controllers"
 
 # Give trunk and scan_clk nets double width and spacing
 set ndr [create_ndr -name LW_CLOCK_2W2S -spacing *2 -width *2]
