@@ -103,9 +103,9 @@ fix is part of the specification.
        mean register clock. With about 2.65 ns of insertion, the pin
        registers can capture a mix of two vectors.
      - high
-     - The SDC also times ``mod_*`` from the ``clk_mod`` pin with propagated
-       insertion at both corners, and hold repair adds delay on the bus
-       inputs.
+     - The SDC also times the hold of ``mod_*`` from the ``clk_mod`` pin
+       with propagated insertion at both corners, and hold repair adds delay
+       on the bus inputs.
      - sign-off timing in func and capture, both corners
    * - 10
      - A full-size first calibration step loads signal noise into the

@@ -660,9 +660,10 @@ Only the modulator bus is registered at the pins. On the AXI4-Stream and
 AHB-Lite ports the outputs come from registers, and the handshake inputs
 pass through the load-enable or decode logic of those registers.
 
-The modulator bus is source-synchronous with clk_mod, so it is also timed
-against the ``clk_mod`` pin with the propagated insertion, in func and
-capture at both corners. The registers at the pins see their clock about
+The modulator bus is source-synchronous with clk_mod, so its hold is also
+timed against the ``clk_mod`` pin with the propagated insertion, in func and
+capture at both corners. Its setup is timed from the mean arrival only,
+because from the pin the same 3.0 ns would bind less. The registers at the pins see their clock about
 2.65 ns (budget) after the pin, while the next vector can arrive 0.4 ns
 after the pin. Without added delay, these registers would capture part of
 the next vector. Hold repair therefore adds about 2.65 - 0.4 + 0.05 = 2.3 ns
@@ -670,8 +671,8 @@ the next vector. Hold repair therefore adds about 2.65 - 0.4 + 0.05 = 2.3 ns
 where needed, at both corners. Setup from the pin then has
 7.5 + 2.65 - 0.225 - 3.0 - 2.3 = 4.6 ns left, and the check from the mean
 arrival has 4.3 - 2.3 = 2.0 ns left for the wire, the scan mux and setup.
-``rst_mod_n`` is released by a source on the same clock and is timed the
-same way.
+``rst_mod_n`` is released by a source on the same clock, but it is timed
+from the mean arrival only, so its removal against the pin is not checked.
 
 
 Verification
