@@ -103,10 +103,12 @@ fix is part of the specification.
        mean register clock. With about 2.65 ns of insertion, the pin
        registers can capture a mix of two vectors.
      - high
-     - The SDC also times the hold of ``mod_*`` from the ``clk_mod`` pin
-       with propagated insertion at both corners, and hold repair adds delay
-       on the bus inputs.
-     - sign-off timing in func and capture, both corners
+     - The flow's SDC also times the hold of ``mod_*`` from the ``clk_mod``
+       pin with propagated insertion at both corners, and hold repair adds
+       delay on the bus inputs. Sign-off keeps the specification's budget
+       from the mean arrival.
+     - the flow's timing after the tree and after routing (``runs/cts-2.rst``,
+       ``runs/route-1.rst``)
    * - 10
      - A full-size first calibration step loads signal noise into the
        coefficients.

@@ -57,8 +57,9 @@ cts: place
 route: cts
 	$(ORFS) route
 
-# Repair the routed design (flow/scripts/eco.tcl), then hand it to the finish
-# stages in place of the flow's routed database
+# Repair the routed design (flow/scripts/eco.tcl) and hand it to the finish
+# stages in place of the flow's routed database. Its detailed route does not
+# converge yet (runs/route-1.rst), so make finish does not run it.
 eco: $(FLOW_RESULTS)/5_4_eco.odb
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_SCRIPTS)/eco.tcl
@@ -67,7 +68,7 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_SCRIPTS)/ec
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 	rm -f $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/6_*
 
-finish: route eco
+finish: route
 	$(ORFS) finish
 
 # CI: the flow through global placement, then its logs, its constraints in

@@ -187,6 +187,10 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 4 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 4 -endpoint_path_count 1 -digits 3
 orfs_write_db $::env(RESULTS_DIR)/4_1_balanced.odb
+
+# Repair hold with 0.1 ns in hand from here on. The routed design lost up to
+# 0.02 ns of hold at the fast corner to extraction with 0.05 ns.
+set ::env(HOLD_SLACK_MARGIN) 0.1
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -67,7 +67,13 @@ foreach {port controller dy} {clk_mod u_occ_mod -12 hclk u_occ_h 12} {
     if {[llength $loads] == 0} {
         utl::error FLW 913 "Clock structure: no controller register on $port"
     }
-    lw_buffer_loads sg13g2_buf_4 lw_${port}_occ_regs [expr {$centre_x - 20}] [expr {$band_mid + $dy}] $loads
+    # Keep each buffer within the fanout limit of 8
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        lw_buffer_loads sg13g2_buf_4 lw_${port}_occ_regs_$group [expr {$centre_x - 20 - 6 * $group}] \
+            [expr {$band_mid + $dy}] [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    }
     utl::info FLW 914 "Clock structure: [llength $loads] controller registers of $port behind their own buffer"
 }
 

@@ -28,13 +28,17 @@ proc net_pins {} {
         set names {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend names [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]
+            lappend names [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]
         }
         dict set pins [$net getName] [lsort $names]
     }
     return $pins
 }
 set before [net_pins]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # Split clock structure nets over the fanout limit of 8. The hclk controller
 # has nine registers of its own.
@@ -78,14 +82,48 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.1 -verbose
+
+# Legalise only new and resized cells, so that routed cells keep their wires
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Reroute every net whose pins changed or moved
+# Reroute every net whose pins changed or moved, and every net on an SRAM
+# pin or a block pin. The router leaves off-grid jogs at those pins that it
+# cannot read back (DRT-1010), so such nets are routed again from their guides.
 set after [net_pins]
+set macro_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set macro_nets [$net getName] 1
+        }
+    }
+}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set macro_nets [$net getName] 1
+    }
+}
 set rerouted 0
 dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins && ![dict exists $macro_nets $name]} {
         continue
     }
     set wire [[$block findNet $name] getWire]

@@ -33,11 +33,6 @@ set modulator_inputs [get_ports {mod_sel[*] mod_frame}]
 set_input_delay {*}$clk_mod_mean -max 3.0 $modulator_inputs
 set_input_delay {*}$clk_mod_mean -min 0.4 $modulator_inputs
 
-# Time the bus's hold also from the clk_mod pin, where its source launches it.
-# Hold then sees the whole tree insertion, so the flow adds the delay at the
-# bus inputs. From the pin the maximum would bind less than the budget above.
-set_input_delay -clock clk_mod -add_delay -min 0.4 $modulator_inputs
-
 # Modulator reset, released on a clk_mod edge by the modulator's reset controller
 set_input_delay {*}$clk_mod_mean -max 3.0 [get_ports rst_mod_n]
 set_input_delay {*}$clk_mod_mean -min 0.4 [get_ports rst_mod_n]

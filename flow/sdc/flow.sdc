@@ -11,6 +11,12 @@ if {[info exists ::env(LUGWORM_SDC_DIR)]} {
 source $sdc_dir/common.sdc
 source $sdc_dir/scan.sdc
 
+# Time the modulator bus's hold also from the clk_mod pin, where its source
+# launches it. Hold then sees the whole tree insertion, so repair adds the
+# delay at the bus inputs. Sign-off counts the budget from the mean arrival
+# only, as the specification does, so this stays in the flow's constraints.
+set_input_delay -clock clk_mod -add_delay -min 0.4 [get_ports {mod_sel[*] mod_frame}]
+
 # test_mode is static in every mode. It is kept within the scan period like
 # scan_en, but its hold and removal checks are dropped, since they would draw
 # hold buffers into the reset bypasses and clock controllers for nothing.
