@@ -400,8 +400,26 @@ flops, estimate) the core is (750,000 + 628,100) / 0.52 = 2,650,000 um2, so
 3,988 x 665 um (about 3,990 x 665 um). The flow computes the outline in the
 same way from the synthesised netlist. The first synthesis (63 taps) gave
 856,148 um2 of cells, synthesis buffers left out, and a core of
-4,128 x 688 um. The outline is fixed from the synthesis at 47 taps, which
-is recorded in ``runs/``, at RTL freeze.
+4,128 x 688 um.
+
+The RTL is frozen at 47 taps. Its synthesis gives 819,082 um2 of cells
+(28,920 um2 of synthesis buffers left out) and 628,089 um2 of macros, so the
+core is (819,082 + 628,089) / 0.52 = 2,783,000 um2, which rounds to 180
+rows by 8,505 sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Size (um)
+   * - core
+     - 4,082.40 x 680.40 (6.00:1, 52.1% at the start)
+   * - die, with one row and ten sites for the pins on each side
+     - 4,092.00 x 687.96
+
+``flow/scripts/outline.tcl`` computes this outline from the synthesised
+netlist on every run, so a change of the RTL after freeze shows in the
+outline.
 
 The macros lie flush with the long edges with their signal pins facing the
 logic. The kit's macros have every signal pin on the edge at y = 0, so the
@@ -660,10 +678,10 @@ Only the modulator bus is registered at the pins. On the AXI4-Stream and
 AHB-Lite ports the outputs come from registers, and the handshake inputs
 pass through the load-enable or decode logic of those registers.
 
-The modulator bus is source-synchronous with clk_mod, so its hold is also
-timed against the ``clk_mod`` pin with the propagated insertion, in func and
-capture at both corners. Its setup is timed from the mean arrival only,
-because from the pin the same 3.0 ns would bind less. The registers at the pins see their clock about
+The modulator bus is source-synchronous with clk_mod, so the flow's
+constraints also time its hold against the ``clk_mod`` pin with the
+propagated insertion, at both corners, and hold repair adds the delay.
+Sign-off, like the budgets above, counts from the mean arrival only. The registers at the pins see their clock about
 2.65 ns (budget) after the pin, while the next vector can arrive 0.4 ns
 after the pin. Without added delay, these registers would capture part of
 the next vector. Hold repair therefore adds about 2.65 - 0.4 + 0.05 = 2.3 ns

@@ -6,8 +6,9 @@ WNS and TNS are setup and recovery figures at the slow corner (1.08 V, 125 C) in
 of clk_mod and hclk, with scan flops, 5% derates and the setup uncertainties. Hold is the
 flow's own figure over both corners with ideal clocks, before hold repair. Overflow is the
 final global-placement overflow, and area the standard-cell area (macros take another
-628,089 um2). From ``cts-2`` on, the figures are the flow's after global routing and its
-repair, with the clocks propagated, and overflow is global routing's. A dash marks a figure
+628,089 um2). For ``cts-2`` the figures are the flow's after global routing and its
+repair, with the clocks propagated, and overflow is global routing's; for
+``route-1`` they are sign-off's. A dash marks a figure
 that the stage reached does not give.
 
 .. list-table::
@@ -69,9 +70,23 @@ that the stage reached does not give.
      - 0
      - \-
      - \-
+   * - `route-1 <route-1.rst>`_
+     - detailed routing, GDS and the full sign-off run on cts-2
+     - met
+     - 0
+     - -0.019 (sign-off, fast corner)
+     - 0
+     - 0 (router); DRC extra decks unfinished
+     - \-
 
 The picture shows ``place-3`` after detailed placement: the delay-line macros along the south
 edge with the modulator pins between them, the FIFO macros and the correlator bank along the
 north edge, and the TopMetal1 supply straps across the strip.
 
 .. image:: placed.png
+
+The second picture shows ``route-1`` from its GDS (``make final-image``): Metal2 to Metal5
+and the TopMetal1 straps. Metal5, the horizontal layer with 0.66 m of the signal wire,
+also crosses the macros.
+
+.. image:: routed.png
