@@ -4,10 +4,14 @@ include = "signoff/lugworm_dec.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow variant under build/flow; make signoff builds "base"
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/lugworm_dec/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/lugworm_dec/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/lugworm_dec/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/lugworm_dec/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/lugworm_dec/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/lugworm_dec/$variant/6_final.gds"
 
 # Modes: functional first, as the main mode
 [[mode]]
