@@ -78,6 +78,14 @@ that the stage reached does not give.
      - 0
      - 0 (router); DRC extra decks unfinished
      - \-
+   * - `route-2 <route-2.rst>`_
+     - route-1's placement again with repair margins; timing and electrical checks only
+     - met
+     - 0
+     - met (sign-off)
+     - 0
+     - 0 (router)
+     - \-
 
 The picture shows ``place-3`` after detailed placement: the delay-line macros along the south
 edge with the modulator pins between them, the FIFO macros and the correlator bank along the

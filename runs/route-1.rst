@@ -71,7 +71,7 @@ corners, clocks, constrained (26/26), exceptions (3/3), lvs (the kit's
 macros as black boxes), power and ir (136 mW, static drop 0.09% on VDD and
 0.10% on VSS, fed at the TopMetal1 pins). Of drc, the main, back-end, well
 and four of the kit's extra rule decks found nothing; the other two extra
-decks, which run on one core each, had not finished after 90 minutes, so
+decks, which run on one core each, were still running after more than two hours, so
 this record has no whole-run verdict and no ``runs/signoff.csv``.
 
 Fixes and what they gained

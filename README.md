@@ -18,8 +18,10 @@ full `signoff run` on that layout passes every check but hold at the fast
 corner (3 endpoints, -0.019 ns), the electrical limits after extraction (slew,
 capacitance, one fanout) and a constraint item since fixed; the kit's two
 extra DRC decks had not finished. signoff/pending lists what is open. A
-second layout with repair margins from the clock tree on (`route-2`) was
-started from the same placement and is not part of these figures.
+second layout with repair margins from the clock tree on (`route-2`, the
+flow as committed) meets hold too, but still misses slew and capacitance
+after extraction; it was judged only by the timing, electrical, routing and
+antenna checks.
 
 ## Targets and results
 
@@ -45,9 +47,10 @@ built `route-1` are those of commit `1f36857`.
 | Outline | 52% starting utilization, 6:1 | core 4,082.40 x 680.40 um, die 4,092.00 x 687.96 um | `place-3`, frozen RTL |
 | Routing layers, supply | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | 2.88 m of signal wire, none above Metal5; routing, antenna and grid checks pass | `route-1`, `signoff` |
 | Static IR drop | 2% per rail | 0.09% (VDD), 0.10% (VSS) at 136 mW, fed at the TopMetal1 pins | `route-1`, `signoff` ir |
-| DRC, LVS | none | LVS passes; DRC main, back-end and well decks clean, the two extra decks unfinished after 90 minutes | `route-1`, `signoff` |
+| DRC, LVS | none | LVS passes; DRC main, back-end and well decks clean, the two extra decks still running after two hours when this was written | `route-1`, `signoff` |
 | Equivalence, crossings, structure | proved, listed | equiv and rtl pass; crossings 13 of 13; structure 7 of 7 | `route-1`, `signoff` |
 | Gate-level bench | every run on both netlists | passes (synthesised and final netlist) | `route-1`, `signoff` gatesim |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`: 15 files in `build/views`, Liberty and SPEF for slow, fast and typical, each corner in a session of its own | `route-1` |
 | Clock controllers | two pulses per capture, none in shift | 20 captures, two pulses in each domain, on RTL and on the final netlist | `scripts/occ_pulse` |
 | Scan | 16 chains, each in one domain | 15 clk_mod chains of 538 to 542 flops, one hclk chain of 627; shift through all 16 passes on the final netlist (Q delay 0.1 ns) | `route-1`, `scripts/scan_shift` |
 | No unknown control output after reset | four-state simulation | 15,594 checks, 531 words, no X or Z | `scripts/four_state` |
@@ -120,14 +123,15 @@ Open (signoff/pending):
   ECO stage written for them (`make eco`) does not converge: the router
   cannot read back its own off-grid jogs at SRAM and block pins, and once
   those nets are rerouted it reports about 365,000 violations. The repair
-  margins added from the clock tree on, and the split controller buffer, are
-  in `route-2`, which has not reached sign-off.
+  margins added from the clock tree on, and the split controller buffer,
+  built `route-2`: hold and fanout pass there, while 23 pins miss the slew
+  limit (worst 1.198 ns) and 9 the capacitance limit (worst 88 fF). A
+  whole sign-off run of `route-2` has not been made.
 - The kit's two extra DRC rule decks had not finished on the `route-1` GDS
-  after 90 minutes. The other DRC decks are clean.
+  after more than two hours. The other DRC decks are clean.
 - `runs/signoff.csv` waits for a whole run that ends.
 - ORFS redoes a stage when its inputs are newer than its database, by date,
   not by content.
-- The hand-off views (`make views`) have run on a placed database only.
 - Three of the 30 drawn mutants survive (the clk_mod controller's gate clock
   inverted, one delay-line macro's write clock inverted, the broadcast bus
   register without reset), and one of the 20 control mutants (the use-count
