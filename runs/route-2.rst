@@ -4,7 +4,9 @@ Repair margins from the clock tree on
 This run took the placement of ``route-1`` again through the clock tree,
 routing and finish with the scripts of commit ``383b199``, as flow variant
 ``margin``, and judged it with
-``signoff run -D variant=margin --only slack,electrical,clocks,sdc,routing,antenna``.
+``signoff run -D variant=margin --only slack,electrical,clocks,sdc,routing,antenna``
+(verdict FAIL only through the slack row of the pending list, which no
+longer holds anything, and OPEN through electrical).
 The changes against ``route-1``:
 
 - Hold repair after the tree and after global routing keeps 0.1 ns instead
@@ -24,6 +26,9 @@ Result
 ::
 
     PASS  antenna      1 of 1 items passed
+    PASS  clocks       21 of 21 items passed
+    PASS  sdc          31 of 31 items passed
+    PASS  routing      6 of 6 items passed
     FAIL  slack        60 of 61 items passed
           fail pending/*: nothing fails under the pending row lugworm_dec:slack: remove the row
     OPEN  electrical   16 of 28 items passed
@@ -38,8 +43,9 @@ margins, so margins ahead of routing do not close them. A repair on the
 routed database is needed, and the ECO stage does not converge yet
 (``runs/route-1.rst``).
 
-The clocks, sdc and routing checks of the same run were still running when
-this record was written, and route-2 has had no DRC, LVS or whole sign-off run.
+The same run passed clocks (21 of 21), sdc (31 of 31, with the SDC fix of
+``route-1``) and routing (6 of 6). Route-2 has had no DRC, LVS or whole
+sign-off run.
 
 .. list-table::
    :header-rows: 1
