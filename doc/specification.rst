@@ -417,9 +417,13 @@ rows by 8,505 sites:
    * - die, with one row and ten sites for the pins on each side
      - 4,092.00 x 687.96
 
-``flow/scripts/outline.tcl`` computes this outline from the synthesised
-netlist on every run, so a change of the RTL after freeze shows in the
-outline.
+The SoC reserves this outline, so it stands as fixed numbers in the flow
+settings (``DIE_AREA`` 0 0 4092.00 687.96 and ``CORE_AREA`` 4.80 3.78
+4087.20 684.18) and never follows a later synthesis or an ECO. The die area
+is 2,815,132 um2. The floorplan check (``scripts/check_floorplan.tcl``) holds
+every placed database to these numbers and still measures the starting
+utilization of the synthesised netlist against 52%, so a change of the RTL
+after freeze shows there.
 
 The macros lie flush with the long edges with their signal pins facing the
 logic. The kit's macros have every signal pin on the edge at y = 0, so the

@@ -31,10 +31,14 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 
-# Floorplan: outline from the netlist, pins and scan flops by script
+# Floorplan: the outline is fixed at RTL freeze and reserved by the SoC, so a
+# later synthesis or an ECO must not move it. Derived in the specification
+# (Floorplan): frozen synthesis at 52% starting utilization, 6:1, one row and
+# ten sites for the pins on each side.
 export LUGWORM_UTILIZATION = 0.52
 export LUGWORM_ASPECT = 6
-export PRE_FLOORPLAN_TCL = $(LUGWORM_SCRIPTS)/outline.tcl
+export DIE_AREA = 0 0 4092.00 687.96
+export CORE_AREA = 4.80 3.78 4087.20 684.18
 export POST_FLOORPLAN_TCL = $(LUGWORM_SCRIPTS)/scan_replace.tcl
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(LUGWORM_SCRIPTS)/make_tracks.tcl
@@ -82,7 +86,8 @@ export PRE_CTS_TCL = $(LUGWORM_SCRIPTS)/clock_trunk.tcl
 export POST_CTS_TCL = $(LUGWORM_SCRIPTS)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Routing
+# Routing: estimates after global routing use Metal5's extracted capacitance
+export LAYER_PARASITICS_FILE = $(LUGWORM_SCRIPTS)/layer_rc.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LUGWORM_SCRIPTS)/global_route_layers.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

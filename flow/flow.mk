@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 # Run one of the project's scripts in the flow's settings
 flow_script = $(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3)
 
-.PHONY: synth floorplan place place-check place-image final-image cts route eco finish ci-flow check-floorplan flow-clean
+.PHONY: synth floorplan place place-check place-image final-image cts route finish ci-flow check-floorplan flow-clean
 
 synth:
 	$(ORFS) synth
@@ -56,17 +56,6 @@ cts: place
 
 route: cts
 	$(ORFS) route
-
-# Repair the routed design (flow/scripts/eco.tcl) and hand it to the finish
-# stages in place of the flow's routed database. Its detailed route does not
-# converge yet (runs/route-1.rst), so make finish does not run it.
-eco: $(FLOW_RESULTS)/5_4_eco.odb
-
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_SCRIPTS)/eco.tcl
-	$(call flow_script,$(FLOW_SCRIPTS)/eco.tcl,5_4_eco,)
-	test -s $@
-	cp $@ $(FLOW_RESULTS)/5_route.odb
-	rm -f $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/6_*
 
 finish: route
 	$(ORFS) finish

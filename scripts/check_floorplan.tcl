@@ -49,8 +49,25 @@ verdict utilization [near $utilization $::env(LUGWORM_UTILIZATION) 0.01] \
     [format "%.1f%% of %.0f um2 by the synthesised cells and macros, target %.0f%%" \
         [expr {100 * $utilization}] $core_area [expr {100 * $::env(LUGWORM_UTILIZATION)}]]
 set ratio [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
-verdict outline [near $ratio $::env(LUGWORM_ASPECT) 0.05] \
+verdict ratio [near $ratio $::env(LUGWORM_ASPECT) 0.05] \
     [format "core %.2f x %.2f um, %.3f:1" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $ratio]
+
+# Outline: die and core exactly as fixed in the flow settings
+set die_box [microns [$block getDieArea] $dbu]
+set core_box [list $core_x0 $core_y0 $core_x1 $core_y1]
+proc same_box {box numbers} {
+    if {[llength $numbers] != 4} {
+        return 0
+    }
+    foreach value $box number $numbers {
+        if {![near $value $number 0.001]} {
+            return 0
+        }
+    }
+    return 1
+}
+verdict die_outline [same_box $die_box $::env(DIE_AREA)] "die $die_box, fixed at $::env(DIE_AREA)"
+verdict core_outline [same_box $core_box $::env(CORE_AREA)] "core $core_box, fixed at $::env(CORE_AREA)"
 
 # Macros: rows, order, orientation, flush edges and channels
 set macros {}

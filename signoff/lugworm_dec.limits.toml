@@ -69,3 +69,8 @@ min = 500
 [[goal]]
 figure = "bench_latency_cycles"
 max = 72
+
+# Outline fixed at RTL freeze: frozen synthesis at 52% starting utilization, 6:1
+[[goal]]
+figure = "die_area_um2"
+max = 2815200

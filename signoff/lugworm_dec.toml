@@ -2,7 +2,7 @@
 
 include = "signoff/lugworm_dec.limits.toml"
 design = "design.json"
-patience = 3
+patience = 8
 
 # The flow variant under build/flow; make signoff builds "base"
 [vars]

@@ -1,5 +1,7 @@
 # Setup repair at placement
 
+source $::env(LUGWORM_SCRIPTS)/read_data_buffers.tcl
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
