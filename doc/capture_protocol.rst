@@ -4,12 +4,14 @@ Scan capture protocol
 Lugworm-DEC has 16 scan chains, each within one clock domain (clk_mod or
 hclk). Shift runs on ``scan_clk``, and capture runs at speed on the
 functional clocks. A clock controller at the root of each domain gives the
-capture pulses, first two clk_mod pulses and then two hclk pulses. The chain
-lengths come from the scan insertion report. In the first placement
-(``HB2_TAPS`` = 63) the chains held 9,088 flops, 562 to 566 in each of the
-15 clk_mod chains and 627 in the hclk chain. A load therefore takes about
-630 ``scan_clk`` periods (25 us at 25 MHz). The hclk chain does not depend
-on ``HB2_TAPS``.
+capture pulses, first two clk_mod pulses and then two hclk pulses.
+
+The figures below are those of run ``route-1``, whose placement ``route-2``
+shares. Its scan insertion report gives 15 clk_mod chains of 538 to 542
+flops and one hclk chain of 627 flops, 8,725 in all. A load therefore takes
+627 ``scan_clk`` periods (25.1 us at 25 MHz). ``scripts/occ_pulse`` gave
+exactly two pulses in each domain in each of 20 captures, and none in
+shift, on its final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -40,34 +42,55 @@ on ``HB2_TAPS``.
      - high, or as the pattern gives, changed with ``scan_in``
      - static
 
-In test mode each reset also reaches the other clock domain directly, so a
-reset must never change while ``scan_en`` is low. The constraints bound these
-paths by half the scan period.
-
-Note that ``clk_mod`` and ``hclk`` must run free throughout the test. The
-controllers synchronise ``scan_en`` on them and take their capture pulses
-from them, so a stopped functional clock gives no capture.
-
 
 Sequence
 --------
 
-1. Set ``test_mode`` high and keep it static for the whole test.
+1. Set ``test_mode`` high.
 2. Shift with ``scan_en`` high and ``scan_clk`` pulsing, one pulse for each
    flop of the longest chain, applying ``scan_in`` and observing
    ``scan_out``.
-3. Hold ``scan_clk`` low from the last shift edge.
+3. Stop ``scan_clk`` low after the last shift edge.
 4. Lower ``scan_en``.
 5. Wait for the clk_mod controller's two pulses, then for the hclk
-   controller's two pulses (see below).
-6. Raise ``scan_en``, still with ``scan_clk`` low and at least 30 ns before
-   the next ``scan_clk`` rising edge.
+   controller's two pulses, at least 105 ns (see below).
+6. Raise ``scan_en``, at least 30 ns before the next ``scan_clk`` rising
+   edge.
 7. Shift out the captured values while the next pattern is shifted in.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - The tester holds
+     - At
+     - For
+   * - ``test_mode``
+     - 1
+     - the whole test
+   * - ``clk_mod``, ``hclk``
+     - running
+     - the whole test, because the controllers synchronise ``scan_en`` on
+       them and take their capture pulses from them
+   * - ``scan_clk``
+     - 0
+     - from the last shift edge until at least 30 ns after ``scan_en``
+       rises, which a gap of four periods (160 ns) gives
+   * - ``scan_en``
+     - 0
+     - at least 105 ns
+   * - ``rst_mod_n``, ``hresetn``
+     - unchanged
+     - from the last shift edge until ``scan_en`` rises
+
+In test mode each reset also reaches the other clock domain directly, so a
+reset must never change while ``scan_en`` is low. The constraints bound these
+paths by half the scan period.
+
 If ``scan_en`` rises before the hclk pulses are over, the hclk domain
-captures only one pulse or none. Keep ``scan_en`` high for at least three
-cycles of each functional clock (70 ns) between captures, so that both
-controllers arm again.
+captures only one pulse or none. Each controller arms again after three
+cycles of its clock with ``scan_en`` high, which every load covers many
+times over.
 
 
 Minimum wait
@@ -102,6 +125,4 @@ before the first of them.
 
 The minimum wait from ``scan_en`` falling to ``scan_en`` rising is therefore
 6 clk_mod cycles plus 6 hclk cycles, which is 105 ns. A wait of four
-``scan_clk`` periods (160 ns) covers it with margin. ``scripts/occ_pulse``
-checks that each capture gives exactly two pulses in each domain and that
-shift gives none.
+``scan_clk`` periods (160 ns) covers it with margin.

@@ -1,82 +1,115 @@
 Integration notes
 =================
 
-Lugworm-DEC is one hard macro (``lugworm_dec``) in IHP SG13G2, placed as a
-6:1 strip between the modulator to the south and the fabric to the north.
-The receiver SoC carries two copies, one for each of the I and Q
-converters. The core was planned at about 3,990 x 665 um, and the flow
-derives it from the synthesised netlist at 52% utilization and 6:1. The
-first synthesis (``HB2_TAPS`` = 63) gave 4,128 x 688 um. The outline is
-fixed from the synthesis at 47 taps, which is recorded in ``runs/``, at RTL
-freeze. Everything seen at the ports is specified in Interface.
+Lugworm-DEC is one hard macro (``lugworm_dec``) in IHP SG13G2. It is placed
+as a 6:1 strip between the modulator to the south and the fabric to the
+north, and the receiver SoC carries two copies, one for each of the I and Q
+converters. Everything seen at the ports is specified in Interface.
+
+The views in ``build/views`` were built by ``make views`` from the routed
+database of run <run>.
 
 
-Hand-off views
---------------
-
-The views below are written from the routed database into
-``build/views/``. The block has not been routed yet, so none of them
-exists so far and the table lists what the hand-off will contain.
+Outline
+-------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 36 42
+   :widths: 30 70
 
-   * - View
-     - File
-     - Contents
-   * - layout
-     - ``lugworm_dec.gds``
-     - full layout
-   * - abstract
-     - ``lugworm_dec.lef``
-     - outline, pins, Metal1 to Metal5 and TopMetal1 obstructions
-   * - timing
-     - ``lugworm_dec_slow_1p08V_125C.lib``,
-       ``lugworm_dec_typ_1p20V_25C.lib``,
-       ``lugworm_dec_fast_1p32V_m40C.lib``
-     - Liberty at the slow, typical and fast corners
-   * - netlist
-     - ``lugworm_dec.v``
-     - final netlist with scan chains
-   * - parasitics
-     - ``lugworm_dec_<corner>.spef``
-     - extracted parasitics, one file for each corner
-   * - constraints
-     - ``lugworm_dec_func.sdc``, ``lugworm_dec_shift.sdc``,
-       ``lugworm_dec_capture.sdc``
-     - one file for each mode
-   * - pin order
-     - ``lugworm_dec_pins.txt``
-     - every pin with its edge and position
+   * - Outline
+     - Size and place (um)
+   * - die
+     - 4,092.00 x 687.96, origin at the lower left corner
+   * - core
+     - 4,082.40 x 680.40 (180 rows of 8,505 sites), from (4.80, 3.78)
 
-The kit has no SRAM model at -40 C, so the fast corner uses the SRAM
-Liberty at 1.32 V and -55 C with the standard cells at 1.32 V and -40 C.
+The outline was fixed at RTL freeze from the frozen synthesis at 52%
+starting utilization and an aspect ratio of 6:1, and the die adds one row
+and ten sites on each side for the pins. The derivation is in the
+specification (Floorplan). The SoC reserves this outline, so it does not
+follow a later synthesis or an ECO.
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the block, so
+only TopMetal2 is free for the SoC's routing across it.
 
 
 Pins
 ----
 
-The modulator bus, ``clk_mod`` and ``rst_mod_n`` enter on the south edge in
-the modulator's pin order, which is given in the specification (Pin
-placement). The order follows the bus bits, phases 0 to 3 west of
-``clk_mod``, ``mod_frame`` and ``rst_mod_n``, and phases 4 to 7 east of
-them, so the modulator's outputs should be placed in the same order. The
-AXI4-Stream, AHB-Lite, ``hclk`` and ``hresetn`` leave north through a gap of
-about 280 um between the two FIFO macros, and the scan ports are on the
-west edge.
+Every signal pin is 0.2 um wide and reaches 0.8 um in from the die edge.
+``make views`` writes the pin order from the routed database into
+``lugworm_dec_pins.csv``, one line for each signal pin under a header line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - ``edge``
+     - ``south``, ``north``, ``west`` or ``east``
+   * - ``position``
+     - order on the edge from 1, west to east on the south and north edges,
+       south to north on the west and east edges
+   * - ``pin``
+     - port name, with the bit in brackets
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``layer``
+     - pin layer
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape from the die origin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 16 60
+
+   * - Edge
+     - Pins
+     - Layer, pitch
+     - Order
+   * - south
+     - 131
+     - Metal2, about 8.9 um
+     - modulator bus, ``clk_mod``, ``mod_frame`` and ``rst_mod_n`` in the
+       gap between the delay-line macros
+   * - north
+     - 154
+     - Metal2, about 1.7 um
+     - ``m_axis_tdata[0]`` to ``[63]``, ``m_axis_tvalid``,
+       ``m_axis_tready``, the AHB-Lite inputs, ``ahb_hrdata``,
+       ``ahb_hreadyout``, ``ahb_hresp``, then ``hclk`` and ``hresetn``,
+       in the gap between the FIFO macros
+   * - west
+     - 35
+     - Metal3, about 13 um
+     - ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``,
+       ``test_mode``, ``scan_clk``, ``scan_en``, between the macro rows
+   * - east
+     - 0
+     -
+     -
+
+The modulator's pin order is given as a table in the specification (Pin
+placement). Phases 0 to 3 lie west of ``clk_mod``, ``mod_frame`` and
+``rst_mod_n``, and phases 4 to 7 east of them, each bus in bit order. Place
+the modulator's outputs in the same order so that the bus does not cross
+itself.
 
 
 Power
 -----
 
-The supply pins are the vertical VDD and VSS straps on TopMetal1. TopMetal2
-is left free for the SoC, which connects its own straps to the TopMetal1
-pins over the block. The static IR drop inside the block is held within 2%
-of the supply (24 mV at 1.2 V) on each rail, measured from its TopMetal1
-pins. The supply is shared with the modulator, and the drops of the SoC's
-grid and the block's own add, so you must share the 2% between the two
-levels when you budget the SoC's grid.
+The supply pins are the vertical ``VDD`` and ``VSS`` straps on TopMetal1,
+2.2 um wide at a pitch of 75.6 um for each net, with ``VSS`` 4.4 um west of
+``VDD``. They run the height of the core, and the abstract gives every
+strap. Connect them from TopMetal2 straps of the SoC over the block.
+
+The static IR drop is held within 2% of the supply (24 mV at 1.2 V) on each
+rail from the block's TopMetal1 pins down. The supply is shared with the
+modulator, and the drops of the SoC's grid and of the block's own add, so
+you must share the 2% between the two levels when you budget the SoC's grid.
 
 
 Clocks and resets
@@ -101,12 +134,12 @@ Clocks and resets
      - held low outside scan test
    * - ``rst_mod_n``
      - SoC reset controller
-     - asserted asynchronously, released synchronously after a ``clk_mod``
-       rising edge with the budget of the modulator bus
+     - asserted asynchronously, released after a ``clk_mod`` rising edge
+       within the window of the modulator bus
    * - ``hresetn``
      - SoC reset controller
-     - asserted asynchronously, released synchronously after an ``hclk``
-       rising edge (AMBA), budget 5.0 ns
+     - asserted asynchronously, released after an ``hclk`` rising edge
+       (AMBA), within 5.0 ns
    * - ``test_mode``, ``scan_en``
      - test controller
      - tied low in mission mode
@@ -115,20 +148,95 @@ The two resets may be asserted and released in either order. Neither reset
 is synchronised inside the block in its own domain, so each must meet
 recovery and removal at the block's pins as released.
 
-The insertion delay of the clk_mod and hclk trees is at most 2.7 ns,
-clock controller included. The modulator bus is source-synchronous with
-``clk_mod``, valid from 0.4 ns to 3.0 ns after the ``clk_mod`` rising edge
-at the block's pins. Route ``clk_mod`` and the bus from the modulator with
-matched delay so that this window holds at the pins, and time the
-modulator's outputs against the same window.
-
-In the SoC's timing run the block is represented by its Liberty, which
-contains the port paths only. The internal paths are closed at block level.
+The clk_mod and hclk trees inside the block have an insertion delay of at
+most 2.7 ns, clock controller included, and the Liberty gives their actual
+delay at each corner. Declare ``clk_mod`` and ``hclk`` asynchronous in the
+SoC's constraints. The model keeps the bounded crossings of the resets
+(``rst_mod_n`` against ``hclk``, ``hresetn`` against ``clk_mod``) as setup
+arcs, and they must not be timed as synchronous paths.
 
 
-Sign-off status
----------------
+Modulator bus timing
+--------------------
 
-The block is not signed off. It has been taken through placement, and the
-runs and their figures are recorded in ``runs/``. Every target not yet met
-stands in ``signoff/pending`` with its figure.
+The modulator bus is source-synchronous with ``clk_mod``. ``mod_sel``,
+``mod_frame`` and ``rst_mod_n`` must be valid from 0.4 ns to 3.0 ns after
+the ``clk_mod`` rising edge, both taken at the block's pins. Route
+``clk_mod`` and the bus from the modulator with matched delay so that this
+window holds at the pins, and time the modulator's outputs against it.
+
+Note that the block's sign-off counts the port budgets from the mean arrival
+of the clock at the registers (specification, Timing budget). The flow also
+times the hold of ``mod_sel`` and ``mod_frame`` against the ``clk_mod`` pin
+and adds the delay this needs. The Liberty's setup and hold arcs are taken
+from the ``clk_mod`` pin, so the SoC's timing run checks the window directly
+at the pins, ``rst_mod_n`` included.
+
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - View
+     - File
+     - Contents
+   * - layout
+     - ``lugworm_dec.gds``
+     - full layout
+   * - abstract
+     - ``lugworm_dec.lef``
+     - outline, signal and supply pins, obstructions
+   * - netlist
+     - ``lugworm_dec.v``
+     - final netlist with scan chains and antenna diodes, without fill and
+       decap cells
+   * - pin order
+     - ``lugworm_dec_pins.csv``
+     - every signal pin with its edge, order and place
+   * - timing
+     - ``lugworm_dec_slow.lib``, ``lugworm_dec_fast.lib``,
+       ``lugworm_dec_typ.lib``
+     - timing model at 1.08 V and 125 C, 1.32 V and -40 C, and 1.2 V and
+       25 C
+   * - parasitics
+     - ``lugworm_dec_slow.spef``, ``lugworm_dec_fast.spef``,
+       ``lugworm_dec_typ.spef``
+     - extracted parasitics of the routed block, one file for each corner
+   * - constraints
+     - ``lugworm_dec_func.sdc``, ``lugworm_dec_shift.sdc``,
+       ``lugworm_dec_capture.sdc``
+     - the block's sign-off constraints of each mode
+
+Each corner's Liberty and SPEF are written in an OpenROAD session of their
+own, with only that corner's cells loaded. The Liberty is a model of the
+functional mode, with clocks propagated through the built trees, and
+contains the port paths and the clock tree delays only. The internal paths
+are closed at block level. The model's constraints have no driving cell on
+``clk_mod``, ``hclk`` and ``scan_clk``, because the SoC's own tree drives
+these pins and a driver's delay would otherwise be added to every clocked
+arc. The other inputs keep the 4x buffer of the block's constraints, so
+their arcs include its delay into the pin (0.01 to 0.03 ns at the slow
+corner).
+
+The SDC files are written flat from the sign-off constraints as read at the
+slow corner, so they source nothing. Each port budget is taken from a
+register clock pin near the mean arrival of its clock (``-reference_pin``),
+so the files serve for timing the block from its netlist and SPEF, not
+for the Liberty model.
+
+
+Known limits
+------------
+
+- The kit has no SRAM model at -40 C. The fast Liberty is therefore built
+  from the SRAM Liberty at 1.32 V and -55 C, with the standard cells at
+  1.32 V and -40 C.
+- The platform's RCX rules hold a nominal model only. The slow and fast SPEF
+  are the nominal extraction with the ground and coupling capacitance scaled
+  by 1.12 and 0.88, and the resistance left nominal.
+- The Liberty models the functional mode only, with ``test_mode`` and
+  ``scan_en`` low and ``scan_clk`` stopped. Time scan test from the netlist,
+  the SPEF and the shift and capture SDC files.

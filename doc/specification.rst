@@ -497,8 +497,8 @@ Pin placement
      - modulator bus, clock and reset in the south pin gap, in the order
        below
    * - north
-     - in the north pin gap, west to east: ``m_axis_*``, then ``hclk`` and
-       ``hresetn`` in the middle next to ``u_occ_h``, then ``ahb_*``
+     - in the north pin gap, west to east: ``m_axis_*``, then ``ahb_*``,
+       then ``hclk`` and ``hresetn`` at the east end of the gap
    * - west
      - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
        ``scan_out[15:0]`` between the two macro rows (y 137 to 600 um)

@@ -4,6 +4,7 @@ VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
 VIEWS_DIR ?= build/views
 VIEWS_CORNERS ?= slow fast typ
+VIEWS_MODES ?= func shift capture
 VIEWS_THREADS ?= 4
 
 # Extract parasitics, or estimate them on a placed database
@@ -12,7 +13,6 @@ VIEWS_PARASITICS ?= extract
 VIEWS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 VIEWS_NAME = $(VIEWS_DIR)/lugworm_dec
 VIEWS_LOGS = $(VIEWS_DIR)/logs
-VIEWS_SDC = func.sdc shift.sdc capture.sdc common.sdc scan.sdc scan_idle.sdc
 
 # Liberty files by corner: standard cells, then both SRAMs
 STDCELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
@@ -30,9 +30,10 @@ VIEWS_RC_slow = 1.12
 VIEWS_RC_fast = 0.88
 VIEWS_RC_typ = 1.0
 
-VIEWS_OUTPUTS = $(VIEWS_NAME).lef $(VIEWS_NAME).v \
+VIEWS_OUTPUTS = $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_pins.csv \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).lib $(VIEWS_NAME)_$(corner).spef) \
-	$(if $(VIEWS_GDS),$(VIEWS_NAME).gds) $(addprefix $(VIEWS_DIR)/sdc/,$(VIEWS_SDC))
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_NAME)_$(mode).sdc) \
+	$(if $(VIEWS_GDS),$(VIEWS_NAME).gds)
 
 # Run one openroad session into its log. If it fails, show the log's end and
 # delete its outputs, so that a partly written file is never taken as done.
@@ -54,34 +55,33 @@ $(VIEWS_ODB) $(VIEWS_GDS):
 	@echo "Views: $@ is missing, so run the flow to its end first" >&2
 	@exit 1
 
-# Copy the layout and the mode constraints
+# Copy the layout
 $(VIEWS_NAME).gds: $(VIEWS_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/sdc/%.sdc: flow/sdc/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-
-# Write the abstract and the netlist
-$(VIEWS_NAME).lef $(VIEWS_NAME).v &: $(VIEWS_ODB) flow/scripts/views_physical.tcl
+# Write the abstract, the netlist and the pin order
+$(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_pins.csv &: $(VIEWS_ODB) flow/scripts/views_physical.tcl
 	mkdir -p $(VIEWS_LOGS)
-	rm -f $(VIEWS_NAME).lef $(VIEWS_NAME).v
-	@echo "Views: abstract and netlist from $(VIEWS_ODB)"
+	rm -f $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_pins.csv
+	@echo "Views: abstract, netlist and pin order from $(VIEWS_ODB)"
 	start=$$SECONDS; \
 	LUGWORM_VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
 	LUGWORM_VIEWS_LEF=$(abspath $(VIEWS_NAME).lef) \
 	LUGWORM_VIEWS_VERILOG=$(abspath $(VIEWS_NAME).v) \
-	$(call views_openroad,views_physical,physical,$(VIEWS_NAME).lef $(VIEWS_NAME).v); \
-	echo "Views: abstract and netlist written in $$((SECONDS - start)) s"
+	LUGWORM_VIEWS_PINS=$(abspath $(VIEWS_NAME)_pins.csv) \
+	$(call views_openroad,views_physical,physical,$(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_pins.csv); \
+	echo "Views: abstract, netlist and pin order written in $$((SECONDS - start)) s"
 	test -s $(VIEWS_NAME).lef
 	test -s $(VIEWS_NAME).v
+	test -s $(VIEWS_NAME)_pins.csv
 
 # Write one corner's parasitics and timing model, in a session that has only
 # that corner's Liberty files loaded. With several corners in one session the
-# fast model takes the slow clock-to-output delays.
+# fast model takes the slow clock-to-output delays. The model's constraints
+# are the functional ones without a driver on the clock ports.
 $(VIEWS_NAME)_%.lib $(VIEWS_NAME)_%.spef: $(VIEWS_ODB) flow/scripts/views_corner.tcl \
-		flow/sdc/func.sdc flow/sdc/common.sdc flow/sdc/scan_idle.sdc
+		flow/sdc/views.sdc flow/sdc/func.sdc flow/sdc/common.sdc flow/sdc/scan_idle.sdc
 	mkdir -p $(VIEWS_LOGS)
 	rm -f $(VIEWS_NAME)_$*.lib $(VIEWS_NAME)_$*.spef
 	@echo "Views: $* corner from $(VIEWS_ODB), parasitics by $(VIEWS_PARASITICS)"
@@ -94,7 +94,7 @@ $(VIEWS_NAME)_%.lib $(VIEWS_NAME)_%.spef: $(VIEWS_ODB) flow/scripts/views_corner
 	LUGWORM_TECH_LEF=$(VIEWS_PLATFORM)/lef/sg13g2_tech.lef \
 	LUGWORM_PLATFORM_DIR=$(VIEWS_PLATFORM) \
 	LUGWORM_SDC_DIR=$(CURDIR)/flow/sdc \
-	LUGWORM_SDC=$(CURDIR)/flow/sdc/func.sdc \
+	LUGWORM_SDC=$(CURDIR)/flow/sdc/views.sdc \
 	LUGWORM_VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
 	LUGWORM_SPEF=$(abspath $(VIEWS_NAME)_$*.spef) \
 	LUGWORM_LIBERTY=$(abspath $(VIEWS_NAME)_$*.lib) \
@@ -102,3 +102,22 @@ $(VIEWS_NAME)_%.lib $(VIEWS_NAME)_%.spef: $(VIEWS_ODB) flow/scripts/views_corner
 	echo "Views: $* corner written in $$((SECONDS - start)) s"
 	test -s $(VIEWS_NAME)_$*.spef
 	test -s $(VIEWS_NAME)_$*.lib
+
+# Write each mode's constraints flat, as read at the slow corner with the
+# tree built, so that the copy sources nothing
+$(VIEWS_NAME)_%.sdc: $(VIEWS_ODB) $(VIEWS_NAME)_slow.spef flow/scripts/views_sdc.tcl flow/sdc/%.sdc \
+		flow/sdc/common.sdc flow/sdc/scan.sdc flow/sdc/scan_idle.sdc
+	mkdir -p $(VIEWS_LOGS)
+	rm -f $@
+	@echo "Views: $* constraints"
+	start=$$SECONDS; \
+	LUGWORM_MODE=$* \
+	LUGWORM_LIBS="$(VIEWS_LIBS_slow)" \
+	LUGWORM_SDC_DIR=$(CURDIR)/flow/sdc \
+	LUGWORM_MODE_SDC=$(CURDIR)/flow/sdc/$*.sdc \
+	LUGWORM_VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
+	LUGWORM_SPEF=$(abspath $(VIEWS_NAME)_slow.spef) \
+	LUGWORM_VIEWS_SDC=$(abspath $@) \
+	$(call views_openroad,views_sdc,sdc_$*,$@); \
+	echo "Views: $* constraints written in $$((SECONDS - start)) s"
+	test -s $@

@@ -102,35 +102,25 @@ if {[llength $missing]} {
 }
 puts "Views: $corner: parasitics read, every loaded driver annotated ($unloaded drivers without a load)"
 
-# Read the functional constraints with no driving cell on the clock ports.
-# write_timing_model keeps port drivers, so the SDC's sg13g2_buf_4 on clk_mod
-# and hclk would add its delay to every arc of the model, while the chip's
-# own tree drives these pins. clock_tree_built makes the port budgets count
-# from the built tree's mean arrival.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-    set clock_ports {}
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] {
-            lappend clock_ports [get_full_name $source]
-        }
-    }
-    set ports [lmap port [get_ports [lindex $args end]] {
-        if {[get_full_name $port] in $clock_ports} {
-            continue
-        }
-        set port
-    }]
-    if {[llength $ports]} {
-        sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-    }
-}
+# Read the model's constraints with the tree built, so that the port budgets
+# count from its mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(LUGWORM_SDC)
-rename set_driving_cell ""
-rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 puts "Views: $corner: [file tail $::env(LUGWORM_SDC)] read, clocks propagated"
+
+# Check that no clock port has a driver. A driving cell gives the port a
+# slew, and write_timing_model would add its delay to every clocked arc.
+foreach name {clk_mod hclk scan_clk} {
+    set slew [get_property [get_ports $name] slew_max]
+    if {![string is double -strict $slew]} {
+        error "Views: $corner: no slew found at $name"
+    }
+    if {$slew > 0.0} {
+        error "Views: $corner: $name has a driver ($slew ns slew at the port), so every arc from it would carry the driver's delay"
+    }
+}
+puts "Views: $corner: clk_mod, hclk and scan_clk have no driver"
 
 # Report the block's own worst slack
 puts "Views: $corner: worst setup slack [format %.3f [worst_slack -max]] ns"
