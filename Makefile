@@ -7,7 +7,7 @@ CONFIG := signoff/lugworm_dec.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: help lint reference cases bench function early ci occ-test four-state scan-shift clock-report clean \
-	clock-final occ-final scan-final signoff
+	clock-final occ-final scan-final signoff ci-function ci-layout
 
 help:
 	@echo "make ci          what CI runs: lock, design, bench, mutants, flow to global placement, early check, floorplan check"
@@ -100,8 +100,26 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-ci: reference function occ-test four-state ci-flow early scan-shift
+# CI runs the function checks beside the flow, which takes most of the time
+# (global placement alone is about 17 minutes), and prefixes their lines
+CI_FLOW_THREADS ?= 8
+
+ci:
+	mkdir -p build/ci
+	rm -f build/ci/function.status
+	{ $(MAKE) --no-print-directory ci-function; echo $$? > build/ci/function.status; } 2>&1 \
+		| sed -u 's/^/[function] /' & \
+	status=0; \
+	$(MAKE) --no-print-directory ci-layout FLOW_THREADS=$(CI_FLOW_THREADS) || status=1; \
+	wait; \
+	function_status=$$(cat build/ci/function.status 2>/dev/null || echo missing); \
+	if [ "$$function_status" != 0 ]; then echo "CI: function checks failed ($$function_status)"; status=1; fi; \
+	if [ $$status != 0 ]; then echo "CI: failed"; exit 1; fi
 	@echo "CI checks done"
+
+ci-function: reference function occ-test four-state
+
+ci-layout: ci-flow early scan-shift
 
 clean:
 	rm -rf build/flow build/signoff
