@@ -180,6 +180,7 @@ utl::info FLW 947 "Clock balance: $resized reset tree buffers resized to sg13g2_
 set ::clock_tree_built 1
 set ::env(LUGWORM_SDC_DIR) $::env(LUGWORM_ROOT)/flow/sdc
 source $::env(LUGWORM_SDC_DIR)/flow.sdc
+source $::env(LUGWORM_SDC_DIR)/tree.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
