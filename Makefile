@@ -7,7 +7,7 @@ CONFIG := signoff/lugworm_dec.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: help lint reference cases bench function early ci occ-test four-state scan-shift clock-report clean \
-	clock-final occ-final scan-final signoff ci-function ci-layout
+	clock-final bus-timing occ-final scan-final signoff ci-function ci-layout
 
 help:
 	@echo "make ci          what CI runs: lock, design, bench, mutants, flow to global placement, early check, floorplan check"
@@ -17,6 +17,7 @@ help:
 	@echo "make synth | floorplan | place | cts | route | finish   flow stages (build/flow)"
 	@echo "make views       hand-off views of the final database (build/views)"
 	@echo "make signoff     flow to GDS, views, the sign-off command and the final-netlist scripts"
+	@echo "make bus-timing  modulator bus and rst_mod_n from the clk_mod pin on the final database"
 
 # Reference model
 reference:
@@ -86,6 +87,11 @@ occ-final: $(FINAL_NETLIST)
 scan-final:
 	sh scripts/scan_shift/run.sh --odb $(FINAL_ODB) --q-delay 0.1 --out build/scan_shift_final
 
+# Modulator bus and rst_mod_n from the clk_mod pin on the routed design
+bus-timing:
+	sh scripts/bus_timing/run.sh --odb $(FINAL_ODB) \
+		--spef-slow $(VIEWS_DIR)/lugworm_dec_slow.spef --spef-fast $(VIEWS_DIR)/lugworm_dec_fast.spef
+
 # Everything from a clean checkout: the flow to GDS, the hand-off views, the
 # sign-off command and the project's own scripts. A failing step does not stop
 # the others; the target fails at the end if any did.
@@ -94,7 +100,7 @@ signoff:
 	$(MAKE) views
 	failed=""; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
-	for check in clock-final occ-final scan-final four-state occ-test; do \
+	for check in clock-final bus-timing occ-final scan-final four-state occ-test; do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
