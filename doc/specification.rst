@@ -259,12 +259,15 @@ while the output samples fall on a grid of two cycles, so the two figures
 differ by 1.25 cycles.
 
 Three extra wire stages at 79 taps would give about 68 cycles, so the margin
-is small at the long end of the range. The testbench measures the impulse at
-``m_axis_tdata`` and prints ``FIGURE latency_cycles`` in clk_mod cycles. That
-figure also contains the FIFO crossing and the output stage (about 10
-clk_mod cycles, estimate), so it bounds the latency from above. At 47 taps it
-comes to about 59 cycles (estimate). A longer HB2 must keep this measured
-figure within 72 cycles as well.
+is small at the long end of the range. The testbench repeats the impulse
+case with clk_mod stepped one edge at a time from the capturing edge, and
+lets the FIFO drain after each edge, so the centre word reaches m_axis after
+exactly the edge that writes it. That count is printed as
+``FIGURE latency_cycles`` (48 at 47 taps, against 49 in the table above).
+The free-running delay to ``m_axis_tdata`` is printed as
+``FIGURE latency_to_m_axis_cycles`` (57 at 47 taps). It also contains the
+FIFO crossing and the output stage, and a longer HB2 must keep it within 72
+cycles as well.
 
 
 Clocks, resets and modes

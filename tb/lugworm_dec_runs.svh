@@ -53,11 +53,16 @@
   // ---------------------------------------------------------------------------
   // Sustained traffic against the model, throughput and latency figures
 
+  // A word written to the FIFO is presented about eight hclk cycles later
+  localparam int DRAIN_HCLK = 24;
+
   task automatic run_workload();
     int count;
     int samples_per_1000;
     int latency;
+    int latency_m_axis;
     int impulse_cycle;
+    real capture_time;
     watchdog_ns = 400000.0;
     load_case("workload");
     file_mode = 1'b1;
@@ -91,12 +96,44 @@
     wait_hclk(10);
     release_mod();
     wait_words(word_lines, 2 * stim_lines + 500);
-    latency = int'($ceil((latency_present_time - cycle_time[impulse_cycle % SEL_RING]) / mod_period - 1.0e-6));
-    note($sformatf("impulse at cycle %0d (%0.3f ns), word %0d presented at %0.3f ns", impulse_cycle,
-                   cycle_time[impulse_cycle % SEL_RING], latency_word, latency_present_time));
-    $display("FIGURE latency_cycles %0d", latency);
-    if (latency > 72) fail($sformatf("latency %0d cycles, more than 72", latency));
+
+    // The driver sets the impulse at one edge and the next edge captures it
+    capture_time = cycle_time[impulse_cycle % SEL_RING] + mod_period;
+    latency_m_axis = int'($ceil((latency_present_time - capture_time) / mod_period - 1.0e-6));
+    note($sformatf("impulse captured at %0.3f ns, word %0d presented on m_axis at %0.3f ns", capture_time,
+                   latency_word, latency_present_time));
     note($sformatf("%0d impulse words compared with the model", word_lines));
+
+    // Step clk_mod one edge at a time from the capturing edge and let the FIFO
+    // drain in each pause, so the centre word shows after the edge that writes it
+    note("impulse again, clk_mod stepped from the capturing edge");
+    @(posedge clk_mod);
+    assert_mod_reset();
+    wait_hclk(20);
+    load_case("impulse");
+    wait_hclk(10);
+    release_mod();
+    wait (mod_cycle == impulse_cycle + 1);
+    mod_clock_hold = 1'b1;
+    latency = -1;
+    for (int edge_count = 0; edge_count <= 2 * 72 && latency < 0; edge_count++) begin
+      mod_clock_hold = 1'b0;
+      @(posedge clk_mod);
+      mod_clock_hold = 1'b1;
+      wait_hclk(DRAIN_HCLK);
+      if (next_word > latency_word) latency = edge_count;
+    end
+    mod_clock_hold = 1'b0;
+    if (latency < 0) fail($sformatf("word %0d not written within %0d edges of the impulse", latency_word, 2 * 72));
+    else note($sformatf("word %0d reached m_axis after edge %0d from the capturing edge", latency_word, latency));
+    wait_words(word_lines, 2 * stim_lines + 500);
+    note($sformatf("%0d impulse words compared with the model", word_lines));
+
+    $display("FIGURE latency_cycles %0d", latency);
+    $display("FIGURE latency_to_m_axis_cycles %0d", latency_m_axis);
+    if (latency > 72) fail($sformatf("latency to the FIFO write %0d cycles, more than 72", latency));
+    if (latency_m_axis > 72) fail($sformatf("latency to m_axis %0d cycles, more than 72", latency_m_axis));
+    if (latency > latency_m_axis) fail($sformatf("FIFO write after %0d cycles but m_axis after %0d", latency, latency_m_axis));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -518,12 +555,70 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // rst_mod_n with the domain clocks held
+
+  real hclk_rise = 0.0;
+
+  always @(posedge hclk) hclk_rise = $realtime;
+
+  // Whether hclk is low from a later time on for at least 0.5 ns
+  function automatic bit hclk_low_at(real at);
+    real phase = at - hclk_rise - hclk_period * $floor((at - hclk_rise) / hclk_period);
+    return phase > hclk_period / 2.0 + 0.2 && phase < hclk_period - 0.7;
+  endfunction
+
+  // Enter test mode after the edge that ends driver cycle 'cycle' and pulse
+  // rst_mod_n with scan_en high and scan_clk low. This is a scan load of no
+  // shift cycles, so neither domain gets an edge and registers without a reset
+  // keep the value of that edge. Test mode is left in a low phase of both
+  // clocks, so the next clk_mod edge is cycle 1 of the new epoch.
+  task automatic held_reset_mod(int cycle);
+    bit known;
+    ready_mode = READY_LOW;
+    wait_hclk(4);
+    wait (mod_active && mod_cycle == cycle + 1);
+    #(mod_period * 0.55);
+    capture_mode = 1'b1;
+    test_mode = 1'b1;
+    #0.2;
+    scan_en = 1'b1;
+    if (m_axis_tvalid === 1'b1) begin
+      stale_allowed = 1'b1;
+      stale_word = reference_word(next_word, known);
+      if (!known) stale_word = m_axis_tdata;
+    end
+    #20.0;
+    rst_mod_n = 1'b0;
+    mod_active = 1'b0;
+    note($sformatf("rst_mod_n asserted in test mode after driver cycle %0d, word %0d presented: %0b", cycle, next_word,
+                   stale_allowed));
+    #40.0;
+    rst_mod_n = 1'b1;
+    #20.0;
+
+    // Start the epoch at an edge whose low phase meets a low hclk
+    forever begin
+      @(posedge clk_mod);
+      #(mod_period * 0.25);
+      if (hclk_low_at($realtime + mod_period * 1.35)) break;
+    end
+    mod_release_request = 1'b1;
+    wait (!mod_release_request);
+    #(mod_period * 0.6);
+    scan_en = 1'b0;
+    #0.1;
+    test_mode = 1'b0;
+    capture_mode = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // rst_mod_n alone in mid-traffic
 
   task automatic run_reset_mod();
     int coef [ELEMENTS];
     int seen;
     bit differs;
+    int held_cycle;
     watchdog_ns = 300000.0;
     use_modulator(injected, 4.0, 0.0, 32'h5EED_0004);
     frame_first = 0;
@@ -577,6 +672,26 @@
                                  delay_reset - 2, delay_reset));
     wait_mod_cycles(300);
     note($sformatf("%0d words in the new stream", words_this_epoch));
+
+    // Strobe late after the next reset, so that CAL_EN is back on the clk_mod
+    // side before the first output sample
+    note("rst_mod_n with both domain clocks held in test mode");
+    write_setting(REG_WINDOW, 4);
+    frame_first = 100;
+    frame_extra.delete();
+
+    // Hold the clocks just after the edge that sums a use-count set (driver cycle
+    // lock + 7 modulo 128, from the third aligned interval on). A set flagged
+    // valid across the reset would add a sample to the first window.
+    held_cycle = lock_cycle + 7 + 128 * ((mod_cycle - lock_cycle + 20) / 128 + 1);
+    held_reset_mod(held_cycle);
+    wait_hclk(20);
+    ready_mode = READY_ALWAYS;
+    wait_hclk(20);
+    if (stale_allowed) fail("the word presented at the held reset did not complete");
+    wait_commit(1, 5000);
+    check_calibration("first window after rst_mod_n with the clocks held", coef, seen);
+    note($sformatf("%0d words in the stream after the held reset", words_this_epoch));
   endtask
 
   // ---------------------------------------------------------------------------

@@ -151,6 +151,9 @@ module lugworm_dec_tb;
   // ---------------------------------------------------------------------------
   // Clocks
 
+  // clk_mod pauses low while mod_clock_hold is set
+  bit mod_clock_hold = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", mod_period));
     if (mod_period <= 0.0) mod_period = 7.5;
@@ -161,6 +164,7 @@ module lugworm_dec_tb;
       #(mod_period / 2.0);
       clk_mod = 1'b0;
       #(mod_period / 2.0);
+      while (mod_clock_hold) #(mod_period / 2.0);
     end
   end
 
