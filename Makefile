@@ -16,6 +16,7 @@ help:
 	@echo "make cases       regenerate tests/cases from the model"
 	@echo "make synth | floorplan | place | cts | route | finish   flow stages (build/flow)"
 	@echo "make views       hand-off views of the final database (build/views)"
+	@echo "make flow-adopt  stamp the databases in build/flow as built from the current inputs (once, for a build made before the stamps)"
 	@echo "make signoff     flow to GDS, views, the sign-off command and the final-netlist scripts"
 	@echo "make bus-timing  modulator bus and rst_mod_n from the clk_mod pin on the final database"
 

@@ -14,18 +14,35 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 # Run one of the project's scripts in the flow's settings
 flow_script = $(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3)
 
-.PHONY: synth floorplan place place-check place-image final-image cts route finish ci-flow check-floorplan flow-clean
+# Stages are redone when the content of their inputs changes, not their dates.
+# The check keeps or clears each stage once per make run, and a stage's ORFS
+# target runs only if the stage was not kept, then stamps it.
+PYTHON ?= python3
+STAGE_STAMPS = $(PYTHON) $(CURDIR)/flow/stage_stamps.py --work $(FLOW_WORK) --flow-home $(FLOW_HOME) \
+	--config $(CURDIR)/flow/config.mk
+flow_stage = $(STAGE_STAMPS) run $(1) $(3) -- $(ORFS) $(2)
 
-synth:
-	$(ORFS) synth
+.PHONY: synth floorplan place place-check place-image final-image cts route finish ci-flow check-floorplan flow-clean \
+	flow-stamps flow-adopt
+
+flow-stamps:
+	$(STAGE_STAMPS) check
+
+# Stamp the databases already in the work area as built from the current
+# inputs, for a build made before the stamps or by hand
+flow-adopt:
+	$(STAGE_STAMPS) adopt
+
+synth: flow-stamps
+	$(call flow_stage,synth,synth)
 	$(call flow_script,$(FLOW_SCRIPTS)/cells_by_unit.tcl,cells_by_unit, \
 		LUGWORM_CHECK_ODB=$(FLOW_RESULTS)/1_synth.odb LUGWORM_REPORT_FILE=$(FLOW_REPORTS)/cells_by_unit.txt)
 
 floorplan: synth
-	$(ORFS) floorplan
+	$(call flow_stage,floorplan,floorplan)
 
 place: floorplan
-	$(ORFS) place
+	$(call flow_stage,place,place)
 
 # Placed design: macros and supplies, floorplan and scan targets, and the
 # timing at the slow corner in each sign-off mode
@@ -52,18 +69,22 @@ final-image:
 		LUGWORM_IMAGE_PNG=$(CURDIR)/runs/routed.png klayout -zz -r $(FLOW_SCRIPTS)/final_image.py
 
 cts: place
-	$(ORFS) cts
+	$(call flow_stage,cts,cts)
 
 route: cts
-	$(ORFS) route
+	$(call flow_stage,grt,grt)
+	$(call flow_stage,route,route)
 
+# ORFS merges the GDS again on every finish run, as its rule depends on a
+# phony target, so a kept finish stage must not call ORFS at all
 finish: route
-	$(ORFS) finish
+	$(call flow_stage,finish,finish)
 
 # CI: the flow through global placement, then its logs, its constraints in
 # every mode, the macros and the supplies, and the floorplan and scan targets
 ci-flow: synth
-	$(ORFS) floorplan 3_3_place_gp
+	$(call flow_stage,floorplan,floorplan)
+	$(call flow_stage,place,3_3_place_gp,--upto 3_3_place_gp.odb)
 	status=0; grep -H -e '\[ERROR' -e '\[WARNING \(STA\|ODB\|MPL\|PPL\|PSM\|PDN-0179\|DPL\)' \
 		$(FLOW_LOGS)/1_synth.log $(FLOW_LOGS)/2_*.log $(FLOW_LOGS)/3_[123]_*.log || status=$$?; \
 		test $$status -eq 1
