@@ -96,15 +96,25 @@ bus-timing:
 # Everything from a clean checkout: the flow to GDS, the hand-off views, the
 # sign-off command and the project's own scripts. A failing step does not stop
 # the others; the target fails at the end if any did.
+SIGNOFF_JOBS ?= 10
+
 signoff:
 	$(MAKE) finish FLOW_THREADS=$(FLOW_THREADS)
-	$(MAKE) views
+	$(MAKE) -j2 views
+	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_OUT)/full.status $(SIGNOFF_OUT)/full.log
+	{ signoff run $(CONFIG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full; \
+		echo $$? > $(SIGNOFF_OUT)/full.status; } 2>&1 | tee $(SIGNOFF_OUT)/full.log | sed -u 's/^/[signoff] /' & \
 	failed=""; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
 	for check in clock-final bus-timing occ-final scan-final four-state occ-test; do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	wait; \
+	status=$$(cat $(SIGNOFF_OUT)/full.status 2>/dev/null || echo missing); \
+	verdict=$$(tail -n 1 $(SIGNOFF_OUT)/full.log | awk '{print $$1, $$2}'); \
+	echo "make signoff: sign-off exit $$status, verdict $$verdict"; \
+	if [ "$$status" != 0 ] || [ "$$verdict" != "SIGNOFF PASS" ]; then failed="signoff$$failed"; fi; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed or open: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 # CI runs the function checks beside the flow, which takes most of the time
