@@ -45,6 +45,7 @@ function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 include flow/flow.mk
+include flow/eco.mk
 include flow/views.mk
 
 # Early constraint check on the globally placed database

@@ -1,24 +1,54 @@
 # Routed design repair
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(LUGWORM_ECO_ODB)
+log_cmd read_sdc $::env(LUGWORM_ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-source $::env(LUGWORM_SCRIPTS)/final_names.tcl
+set eco_start [clock seconds]
 
-# Extract the routed wires
-proc extract_wires {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/$name.spef
-    read_spef $::env(RESULTS_DIR)/$name.spef
+proc eco_step {message} {
+    puts "ECO: [format %4d [expr {([clock seconds] - $::eco_start) / 60}]] min: $message"
 }
-extract_wires 5_4_eco_before
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Record each net's pins, to find the nets that the repair touches
+source $::env(LUGWORM_SCRIPTS)/eco_parasitics.tcl
+
+# Report the electrical violators and the worst slack at each corner
+proc report_figures {stage} {
+    foreach corner {slow fast} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner
+        set report [sta::redirect_string_end]
+        puts $report
+        set counts {slew 0 capacitance 0 fanout 0}
+        set check ""
+        foreach line [split $report "\n"] {
+            if {[regexp {^max (slew|capacitance|fanout)$} $line -> check]} {
+                continue
+            }
+            if {[string match "*(VIOLATED)*" $line]} {
+                if {$check eq ""} {
+                    error "ECO: violator outside a section of the report: $line"
+                }
+                dict incr counts $check
+            }
+        }
+        set scene [get_scenes $corner]
+        set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+        set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+        eco_step [format "%s: %s: %d slew, %d capacitance, %d fanout violators, setup %+.3f ns, hold %+.3f ns" \
+            $stage $corner {*}[dict values $counts] $setup $hold]
+    }
+}
+
+# Time both corners on the routed design's own extraction
+read_corners 5_4_eco_before
+report_figures before
+
+# Record each net's pins with their cells and places, to find the nets that
+# the repair touches
 proc net_pins {} {
     set pins {}
     foreach net [$::block getNets] {
@@ -28,7 +58,8 @@ proc net_pins {} {
         set names {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend names [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]
+            lappend names [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
         }
         dict set pins [$net getName] [lsort $names]
     }
@@ -40,48 +71,17 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Split clock structure nets over the fanout limit of 8. The hclk controller
-# has nine registers of its own.
-set split 0
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match lw_* [[$driver getInst] getName]]} {
-        continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads] <= 8} {
-        continue
-    }
-    set inst [$driver getInst]
-    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
-    set location [$inst getLocation]
-    $twin setLocation [lindex $location 0] [lindex $location 1]
-    $twin setPlacementStatus PLACED
-    set twin_net [odb::dbNet_create $block [$net getName]_split]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    [$twin findITerm X] connect $twin_net
-    foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
-        $iterm disconnect
-        $iterm connect $twin_net
-    }
-    incr split
-}
-utl::info FLW 960 "ECO: $split clock nets split at the fanout limit"
-
-# Repair slew, capacitance and hold with margins for the corners' RC spread,
-# which a single nominal extraction does not show
+# Repair slew, capacitance, fanout, setup and hold on the extracted
+# parasitics, with the margins of the repair after global routing. The
+# resizer warns that it has no estimate (EST-0027) and times both corners on
+# their SPEF instead.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin 0.1 -verbose
+log_cmd global_route -start_incremental
+repair_design_helper
+repair_timing_helper
+eco_step "repair done"
 
 # Legalise only new and resized cells, so that routed cells keep their wires
 set locked {}
@@ -93,64 +93,191 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+log_cmd detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Reroute every net whose pins changed or moved, and every net on an SRAM
-# pin or a block pin. The router leaves off-grid jogs at those pins that it
-# cannot read back (DRT-1010), so such nets are routed again from their guides.
+# Reroute every net whose pins changed or moved, and every net with a
+# non-default rule (the clock tree's). The router reads the wires of the
+# latter back at default spacing, finds violations on them and cannot repair
+# them unless it routes those nets too.
 set after [net_pins]
-set macro_nets {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
+set touched {}
+set ndr 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        lappend touched $name
+    } elseif {[[$block findNet $name] getNonDefaultRule] ne "NULL"} {
+        lappend touched $name
+        incr ndr
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set macro_nets [$net getName] 1
+}
+proc destroy_wires {names} {
+    foreach name $names {
+        set wire [[$::block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
     }
 }
-foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set macro_nets [$net getName] 1
-    }
+destroy_wires $touched
+eco_step "[llength $touched] nets to reroute ($ndr with a non-default rule), [llength $locked] cells kept in place"
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Clear the guides of every untouched net. The router reroutes each net that
+# has guides, wired or not, so these nets then keep their wires as they are.
+# Keep the guides in memory for a net that must be routed after all.
+set reroute {}
+foreach name $touched {
+    dict set reroute $name 1
 }
-set rerouted 0
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins && ![dict exists $macro_nets $name]} {
+set cleared {}
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
         continue
     }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {![dict exists $reroute [$net getName]]} {
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+                [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        dict set cleared [$net getName] $guides
+        $net clearGuides
+    } elseif {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unguided [$net getName]
     }
-    incr rerouted
 }
-utl::info FLW 961 "ECO: $rerouted nets to reroute"
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+if {[llength $unguided]} {
+    error "ECO: global route left [llength $unguided] touched nets without guides: [lrange $unguided 0 9]"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
 
-# Repair antennas once more where the new wires break the rule
-if {[check_antennas]} {
+# Route with the main route's arguments (detail_route.tcl)
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+lappend route_args -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
+
+# Stop each round at iteration 7, after one stubborn-tiles pass, instead of
+# the flow's 64. Shorts against wires that the router may not move never
+# clear in the stubborn passes, and each of those takes minutes over the
+# whole die. The next round routes the nets on those shorts.
+lappend route_args -droute_end_iter 7
+
+# Give a net back its guides and destroy its wires, so that the router
+# routes it again
+proc reroute_nets {names} {
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        if {[llength [$net getGuides]] || ![dict exists $::cleared $name]} {
+            continue
+        }
+        foreach guide [dict get $::cleared $name] {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+            set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            $restored setIsJumper $jumper
+            $restored setIsConnectedToTerm $term
+        }
+    }
+}
+
+# Route, and route again with the untouched nets that the router names. It
+# stops on a pin without access point (DRT-1231), which belongs to an
+# untouched cell beside a new one and is named only in the log. It can also
+# leave shorts against wires that it may not move, which the DRC report names.
+proc route_eco {} {
+    set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    for {set round 1} {$round <= 3} {incr round} {
+        file delete -force $report
+        if {[catch {log_cmd detailed_route {*}$::route_args} message]} {
+            flush stdout
+            set channel [open $::env(LOG_DIR)/5_4_eco.log]
+            set lines [lsearch -all -inline [split [read $channel] "\n"] "*DRT-1231*"]
+            close $channel
+            set reason "no pin access"
+        } elseif {[file exists $report] && [file size $report] > 0} {
+            set channel [open $report]
+            set lines [lsearch -all -inline [split [read $channel] "\n"] "*srcs:*"]
+            close $channel
+            set reason "violations"
+        } else {
+            return
+        }
+        set names {}
+        foreach line $lines {
+            foreach word [regexp -all -inline {[^\s,;:()]+} $line] {
+                set word [regsub {^net:} $word ""]
+                if {[$::block findNet $word] eq "NULL" && [$::block findITerm $word] eq "NULL"} {
+                    set word [string map {\\ ""} $word]
+                }
+                set iterm [$::block findITerm $word]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    lappend names [[$iterm getNet] getName]
+                } elseif {[$::block findNet $word] ne "NULL"} {
+                    lappend names $word
+                }
+            }
+        }
+        set names [lsort -unique $names]
+        if {![llength $names]} {
+            error "ECO: detailed route failed ($reason), and names no net to route again: $message"
+        }
+        reroute_nets $names
+        eco_step "round $round: $reason on [llength $names] nets, routing them again"
+    }
+    error "ECO: detailed route does not converge after [incr round -1] rounds"
+}
+route_eco
+eco_step "detailed route done"
+
+# Repair antennas where the new wires break the rule
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
-    detailed_route {*}$route_args
+    route_eco
+    incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+eco_step "$rounds antenna repair rounds"
+
+# Stop on what the router left
+if {![design_is_routed]} {
+    error "ECO: the design has unrouted nets"
+}
+set drc [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+close $drc
+if {$violations} {
+    error "ECO: detailed route left $violations violations, see 5_4_eco_drc.rpt"
+}
 
 # Fill and connect the new cells
-filler_placement $::env(FILL_CELLS)
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
 global_connect
 
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+eco_step "5_route.odb written"
+
 # Report on a fresh extraction
-extract_wires 5_4_eco_after
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+extract_corners 5_4_eco_after
+read_corners 5_4_eco_after
+report_figures after

@@ -1,0 +1,149 @@
+Repair of the routed design
+===========================
+
+This run took the routed database of ``route-2`` (variant ``margin``) as the
+base variant and ran the new stage (``make eco``) on it with four threads, in a work area of
+its own (``FLOW_WORK`` set on the command line). The stage reads
+``6_final.odb`` and ``6_final.sdc`` of the base variant, because sign-off
+judged that database and its clock names are already the plain ones that the
+SPEF reader needs. The stage ends with the flow's own finish steps on
+variant ``eco``.
+
+Why the first ECO did not converge
+----------------------------------
+
+The router itself leaves short jogs of zero width onto pins that lie off the
+routing grid, at SRAM pins and block pins, and reads them back without
+complaint as long as each is a segment of its own. Extraction rewrites the
+wire of every net. ``extract_parasitics`` orders each wire into one path from
+its driver, and at such a jog the rewritten path holds a step that the router
+takes as a diagonal. The first script extracted in the session that then
+routed, so the router read these paths back. One extraction of the base
+database changed the wire of all 63,564 routed nets, for example this net on
+an SRAM pin (DEF)::
+
+    before  + ROUTED Metal2 ( 616405 619500 ) ( * 619920 0 )
+            NEW Metal2 ( 616320 619500 ) ( 616405 * )
+            NEW Metal3 ( 600480 604380 ) ( 616320 * )
+            ...
+    after   + ROUTED Metal1 ( 600480 601860 ) Via1_XY ( * 604380 ) Via2_YX ( 616320 * )
+            Via2_YX ( * 619500 ) ( 616405 * ) ( * 619920 0 ) ;
+
+The same read-back on the flow's small ``gcd`` example stopped exactly as the
+first ECO did::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.42, 94.56) end=(0.84, 95.04), layer Metal3 on net resp_msg[11]
+
+With the SRAM and block-pin nets destroyed, the remaining rewritten wires
+were read back as well, and the router found 364,892 violations (mostly
+Metal3 shorts and Metal2 minimum area, evenly over the die). The router also
+routes again every net that still has guides, wired or not, and the first
+script cleared none, so it took every net of the design (158,547 vertical
+wires in its track assignment). That count was not reproduced here. A session
+that read the same database without extraction, kept every guide and
+destroyed 20 wires also assigned tracks to all nets (158,682 vertical wires)
+and ended its first iteration at 410 violations.
+
+The routing arguments were not the cause. The main route passes only
+``-droute_end_iter 64 -verbose 1 -drc_report_iter_step 5``, the layers come
+from ``set_routing_layers`` (Metal2 to Metal5), the platform sets no
+via-in-pin layers, and the database carries the tracks of
+``make_tracks.tcl`` (0.48 um across and 0.42 um up on Metal1 to Metal5).
+
+What the stage does now
+-----------------------
+
+- Extraction runs in a session of its own (``eco_extract.tcl``) on the base
+  database, with the tech LEF's via resistance and the capacitance scaled by
+  1.12 (slow) and 0.88 (fast). The repair session reads that database afresh
+  and both SPEF files with ``read_spef -corner``. It extracts again only after
+  ``5_route.odb`` is written.
+- Repair uses the margins of the repair after global routing (20% slew, 30%
+  capacitance, 0.1 ns hold). Only new and resized cells are legalised.
+- Every net whose pins changed or moved is destroyed and given fresh guides by
+  the incremental global route. Every other net loses its guides and keeps its
+  wires. The 72 nets with a non-default rule (the clock tree's) are routed
+  again too. On ``gcd`` the router read their wires back with 24 spacing
+  violations that it could not repair, and with them routed again it ended at
+  none.
+- A round stops at iteration 7. If the router names shorts against wires
+  that it may not move, or a pin without access point (DRT-1231), those nets
+  get their guides back and are routed in the next round, three rounds at
+  most.
+
+Result
+------
+
+The repair found the same misses as sign-off did on ``route-2``, and fixed
+them on its own estimate. Routing then did not converge, so the stage
+wrote no ``5_route.odb`` and nothing after it. The run was stopped in its
+third round, which was set to repeat the second.
+
+::
+
+    ECO:    1 min: before: slow: 23 slew, 9 capacitance, 1 fanout violators, setup +0.212 ns, hold +0.057 ns
+    ECO:    1 min: before: fast: 0 slew, 0 capacitance, 1 fanout violators, setup +2.934 ns, hold -0.001 ns
+    [INFO RSZ-0039] Resized 16 instances.
+    [INFO RSZ-0038] Inserted 28 buffers in 52 nets.
+    [INFO RSZ-0032] Inserted 50 hold buffers.
+    ECO:    3 min: 294 nets to reroute (72 with a non-default rule), 64031 cells kept in place
+    [INFO DRT-0157] Number of guides:     3662
+    ECO:   56 min: round 1: violations on 42 nets, routing them again
+    ECO:   77 min: round 2: violations on 42 nets, routing them again
+
+The router took only the touched nets (1,202 vertical wires in track
+assignment, against 158,682 for the whole design), and the first round went
+from 1,432 violations to 38. Those 38 are Metal2 shorts and spacing
+violations of 0.2 um, and every one lies on a cell that the repair inserted or
+resized: 10 hold buffers (``sg13g2_dlygate4sd3_1``), 6 repair buffers and the
+two scan flops ``u_use_count/vec_q[16]`` and ``vec_q[110]``, sized up to
+``sg13g2_sdfrbpq_2``. The second round, with the 42 nets on them routed again
+from their guides, ended at the same 38 (209, 48, 41, 38, 38, 38). An earlier
+run of the stage without rounds stopped at 43 in the same places. The cause
+was not found. A likely one, not checked, is that the new cells stand where
+fillers stood, under Metal2 wires that untouched nets run over the fillers,
+so that their pins cannot be reached. A next attempt could route every net
+whose wires cross a new or resized cell, or keep those cells off sites that
+such wires cover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-2 (the stage's own extraction)
+     - After the ECO
+   * - Pins over the 1 ns slew limit, slow corner
+     - 23 (sign-off's worst 1.198 ns)
+     - not reached
+   * - Pins over their capacitance limit, slow corner
+     - 9 (sign-off's worst 88.2 fF)
+     - not reached
+   * - Pins over the fanout limit of 8 (flow constraints)
+     - 1
+     - not reached
+   * - Worst setup slack, slow / fast (ns)
+     - +0.212 / +2.934
+     - not reached
+   * - Worst hold slack, slow / fast (ns)
+     - +0.057 / -0.001
+     - not reached
+   * - Router violations
+     - 0
+     - 38 after two rounds
+
+The slew and capacitance counts agree with sign-off's on ``route-2``, and
+the worst pins are the same (1.20 ns and 0.09 pF as the stage reports them).
+The fanout violator (``place19252/X``, 16 pins) shows with the flow's
+constraints, and sign-off's modes did not report it on ``route-2``.
+
+Times on four threads, with the machine shared: extraction session about 2
+minutes, repair session to the first route about 4 minutes, pin access 10.5 and 9.4
+minutes, first round 52.5 minutes (of which 25.8 for the one stubborn-tiles
+iteration), second round 20.7 minutes. The stage ran 82 minutes in all before
+it was stopped.
+
+Not run or not checked: the after figures, antenna repair, fill, the finish
+steps and GDS of variant ``eco``, and any sign-off check on it. The stage's
+own failure checks (touched nets without guides, violations left after the
+last round, an unparsed line of the electrical report) were not seen to fail
+on a bad input.
