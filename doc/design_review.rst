@@ -103,12 +103,16 @@ fix is part of the specification.
        mean register clock. With about 2.65 ns of insertion, the pin
        registers can capture a mix of two vectors.
      - high
-     - The flow's SDC also times the hold of ``mod_*`` from the ``clk_mod``
-       pin with propagated insertion at both corners, and hold repair adds
-       delay on the bus inputs. Sign-off keeps the specification's budget
-       from the mean arrival.
-     - the flow's timing after the tree and after routing (``runs/cts-2.rst``,
-       ``runs/route-1.rst``)
+     - The flow's SDC also times the hold of ``mod_*``, and once the tree is
+       built the removal of ``rst_mod_n``, from the ``clk_mod`` pin with
+       propagated insertion at both corners, and hold repair adds the delay
+       this needs. Sign-off keeps the specification's budget from the mean
+       arrival. ``scripts/bus_timing`` times the bus (setup, hold) and
+       ``rst_mod_n`` (recovery, removal) from the pin on the routed design.
+     - ``scripts/bus_timing`` on ``route-3``: passes in func and capture at
+       both corners (bus hold +0.023 ns, removal +0.427 ns at worst). The
+       reset delay that removal needed costs 0.36 ns of recovery from the
+       mean arrival, which stays open (``runs/route-3.rst``)
    * - 10
      - A full-size first calibration step loads signal noise into the
        coefficients.

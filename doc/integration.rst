@@ -7,7 +7,7 @@ north, and the receiver SoC carries two copies, one for each of the I and Q
 converters. Everything seen at the ports is specified in Interface.
 
 The views in ``build/views`` were built by ``make views`` from the routed
-database of run <run>.
+database of run ``route-3`` (runs/route-3.rst).
 
 
 Outline
