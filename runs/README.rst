@@ -8,7 +8,7 @@ flow's own figure over both corners with ideal clocks, before hold repair. Overf
 final global-placement overflow, and area the standard-cell area (macros take another
 628,089 um2). For ``cts-2`` the figures are the flow's after global routing and its
 repair, with the clocks propagated, and overflow is global routing's; for
-``route-1`` they are sign-off's. A dash marks a figure
+``route-1`` and ``route-3`` they are sign-off's. A dash marks a figure
 that the stage reached does not give.
 
 .. list-table::
@@ -87,14 +87,46 @@ that the stage reached does not give.
      - 0 (router)
      - \-
 
+   * - `route-3 <route-3.rst>`_
+     - full flow from a clean clone, read-data buffers, Metal5 estimate, reset removal from the pin; whole sign-off run
+     - -0.360 (recovery)
+     - -112.4
+     - -0.069 (sign-off, slow corner)
+     - 0
+     - 0 (router and sign-off main decks); extra decks left out
+     - 1,107,849
+   * - `eco-1 <eco-1.rst>`_
+     - routed-design ECO on route-2's database
+     - \-
+     - \-
+     - \-
+     - \-
+     - 38 (router, not converged)
+     - \-
+   * - `drc-1 <drc-1.rst>`_
+     - the kit's extra DRC decks on route-2's GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in four decks, two unfinished
+     - \-
+   * - `stamps-1 <stamps-1.rst>`_
+     - stages redone by content, on copies of route-2's databases
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
 The picture shows ``place-3`` after detailed placement: the delay-line macros along the south
 edge with the modulator pins between them, the FIFO macros and the correlator bank along the
 north edge, and the TopMetal1 supply straps across the strip.
 
 .. image:: placed.png
 
-The second picture shows ``route-1`` from its GDS (``make final-image``): Metal2 to Metal5
-and the TopMetal1 straps. Metal5, the horizontal layer with 0.66 m of the signal wire,
-also crosses the macros.
+The second picture shows ``route-3`` from its GDS (``make final-image``): Metal2 to Metal5
+and the TopMetal1 straps. Metal5, the horizontal layer, also crosses the macros.
 
 .. image:: routed.png

@@ -13,49 +13,50 @@ level, `lugworm_dec`, a 6:1 strip with seven SRAM macros along its long edges.
 
 ![Routed design](runs/routed.png)
 
-The design is **not signed off**. It is routed to GDS (`route-1`), and the
-full `signoff run` on that layout passes every check but hold at the fast
-corner (3 endpoints, -0.019 ns), the electrical limits after extraction (slew,
-capacitance, one fanout) and a constraint item since fixed; the kit's two
-extra DRC decks had not finished. signoff/pending lists what is open. A
-second layout with repair margins from the clock tree on (`route-2`, the
-flow as committed) meets hold too, but still misses slew and capacitance
-after extraction; it was judged only by the timing, electrical, routing and
-antenna checks.
+The design is **not signed off**. Its third layout (`route-3`, above), built
+by the committed flow from a clean clone and judged by one whole
+`signoff run --record` (`runs/signoff.csv`), passes every check but slack:
+recovery of `rst_mod_n` misses by 0.36 ns (func) and 0.39 ns (capture) at the
+slow corner, and one SRAM data input misses hold by 0.069 ns. The verdict is
+SIGNOFF OPEN, with those items, the unconverged ECO stage, the kit's two
+extra DRC decks that do not end within a session, and a 7 ps miss of the
+project's own clock-leg budget listed in signoff/pending. runs/route-3.rst
+gives each class with its figures before and after.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`).
-`route-1` figures are sign-off figures (extracted parasitics, slow and fast
-corners with their RC, 5% derates, uncertainties) unless the row says
-otherwise; the RTL is frozen at commit `b88f700`, and the flow scripts that
-built `route-1` are those of commit `1f36857`.
+Figures are sign-off figures of `route-3` (extracted parasitics, slow and
+fast corners with their RC, 5% derates, uncertainties) unless the row names
+a project script. The RTL is frozen at commit `b88f700`. `route-3` was built
+by the flow of commit `e699783` (its flow stage inputs have not changed
+since) and judged by the whole run of commit `1a2a60a`, whose figures are in
+`runs/signoff.csv`: verdict SIGNOFF OPEN, 28 checks passed, slack open.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| clk_mod, functional and capture | 7.5 ns (133.33 MHz) | setup, recovery and removal met in every mode at both corners | `route-1`, `signoff` slack |
-| hclk, functional and capture | 10 ns (100 MHz) | met in every mode at both corners | `route-1`, `signoff` slack |
-| scan_clk, shift | 40 ns (25 MHz) | met at both corners | `route-1`, `signoff` slack |
-| Hold, slow and fast corners | 0.05 ns uncertainty | **not met**: -0.019 ns at the fast corner, 3 of 17,804 endpoints (pin register to SRAM data input), in every mode | `route-1`, `signoff` slack |
-| Electrical limits | Liberty and SDC slew, capacitance, fanout 8 | **not met**: 13 pins over 1 ns slew (worst 1.122 ns), 14 SRAM read-data pins over 64 fF (worst 95 fF), one clock buffer at fanout 9 | `route-1`, `signoff` electrical |
-| Insertion, skew | 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk); skew 0.6 ns | clk_mod 1.81 to 2.13 ns (skew 0.32), hclk 2.02 to 2.33 ns (0.30), scan_clk 2.49 to 2.93 ns (0.44), slow corner, flow's extracted SPEF | `route-1`, `scripts/clock_report.sh` |
-| Chain ends in shift mode | within 0.8 ns of their mean | within 0.087 ns | `route-1`, `scripts/clock_report.sh` |
-| Uncertainty, derates, port budgets, drivers, loads | as the limits file | constrained 26 of 26, exceptions 3 of 3; sdc 29 of 31 in the full run, 31 of 31 after the SDC fix (`--only sdc,constrained,exceptions`) | `route-1`, `signoff` |
+| clk_mod, functional and capture | 7.5 ns (133.33 MHz) | setup met, worst +0.161 ns at the slow corner (SRAM read into `u_dly`); **recovery not met**: `rst_mod_n` -0.360 ns (func), -0.390 ns (capture) at the slow corner | `route-3`, `signoff` slack |
+| hclk, functional and capture | 10 ns (100 MHz) | met, worst +1.325 ns at the slow corner (AHB address to `u_regs`) | `route-3`, `signoff` slack |
+| scan_clk, shift | 40 ns (25 MHz) | met, worst +26.8 ns | `route-3`, `signoff` slack |
+| Hold, slow and fast corners | 0.05 ns uncertainty | **not met**: -0.069 ns (slow), -0.063 ns (fast), `u_capture/sel_q[40]` into an SRAM data input, 1 and 3 of 17,804 endpoints | `route-3`, `signoff` slack |
+| Electrical limits | Liberty and SDC slew, capacitance, fanout 8 | met at every corner in every mode (route-2: 23 slew and 9 capacitance pins over) | `route-3`, `signoff` electrical |
+| Insertion, skew | 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk); skew 0.6 ns | clk_mod 1.85 to 2.50 ns (skew 0.34), hclk 1.87 to 2.37 ns (0.22), scan_clk 2.49 to 2.86 ns (0.37), slow corner; chain ends within 0.115 ns of their mean; clk_mod port-to-controller leg 0.657 ns in capture against its 0.65 ns budget | `route-3`, `scripts/clock_report.sh` |
+| Modulator bus and `rst_mod_n` from the clk_mod pin | 0.4 to 3.0 ns after the edge at the pin | met in func and capture at both corners: bus setup +2.497 ns, hold +0.023 ns, reset recovery +1.653 ns, removal +0.427 ns (worst of each) | `route-3`, `scripts/bus_timing` |
 | Throughput | at least 500 samples per 1000 cycles | 500 | bench `test=workload` |
-| Latency, pins to FIFO write | at most 72 clk_mod cycles | 58, measured to m_axis, so an upper bound | bench `test=workload` |
-| Size | about 32,000 cells planned | 54,135 at 63 taps; 51,948 at 47 taps, the corrected planned size | `synth-1`, `place-3` |
-| Outline | 52% starting utilization, 6:1 | core 4,082.40 x 680.40 um, die 4,092.00 x 687.96 um | `place-3`, frozen RTL |
-| Routing layers, supply | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | 2.88 m of signal wire, none above Metal5; routing, antenna and grid checks pass | `route-1`, `signoff` |
-| Static IR drop | 2% per rail | 0.09% (VDD), 0.10% (VSS) at 136 mW, fed at the TopMetal1 pins | `route-1`, `signoff` ir |
-| DRC, LVS | none | LVS passes; DRC main, back-end and well decks clean, the two extra decks still running after two hours when this was written | `route-1`, `signoff` |
-| Equivalence, crossings, structure | proved, listed | equiv and rtl pass; crossings 13 of 13; structure 7 of 7 | `route-1`, `signoff` |
-| Gate-level bench | every run on both netlists | passes (synthesised and final netlist) | `route-1`, `signoff` gatesim |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`: 15 files in `build/views`, Liberty and SPEF for slow, fast and typical, each corner in a session of its own | `route-1` |
-| Clock controllers | two pulses per capture, none in shift | 20 captures, two pulses in each domain, on RTL and on the final netlist | `scripts/occ_pulse` |
-| Scan | 16 chains, each in one domain | 15 clk_mod chains of 538 to 542 flops, one hclk chain of 627; shift through all 16 passes on the final netlist (Q delay 0.1 ns) | `route-1`, `scripts/scan_shift` |
+| Latency, pins to FIFO write | at most 72 clk_mod cycles | 48 (57 to m_axis) | bench `test=workload` |
+| Size | about 32,000 cells planned | 51,948 cells, buffers and ties aside (64,415 placed); the planned size was corrected to 51,948 at 47 taps | `route-3`, `signoff` size; `synth-1`, `place-3` |
+| Outline | die area at most 2,815,200 um2 | die 4,092.00 x 687.96 um (2,815,132 um2), core 4,082.40 x 680.40 um, fixed in the flow settings | `route-3`, `signoff` goals and floorplan check |
+| Utilization | 52% at the start | 58.9% after placement, 62.5% routed (cells and macros over the core) | `route-3` |
+| Routing layers, supply | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | nothing above Metal5; routing, antenna and grid checks pass | `route-3`, `signoff` |
+| Static IR drop | 2% per rail | 0.079% (VDD), 0.096% (VSS) at 118.8 mW (workload, typical corner), fed at the TopMetal1 pins | `route-3`, `signoff` ir |
+| DRC, LVS | none | DRC clean (the kit's main, back-end and well decks, 590 rules; its extra decks left out, runs/drc-1.rst); LVS clean (340,300 instances, 65,034 nets) | `route-3`, `signoff` |
+| Equivalence, crossings, structure | proved, listed | equiv and rtl pass; crossings 13 of 13; structure 7 of 7 | `route-3`, `signoff` |
+| Gate-level bench | every run on both netlists | 18 of 18 | `route-3`, `signoff` gatesim |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | `make views`: 13 files, Liberty and SPEF for slow, fast and typical, each corner in a session of its own | `route-3` |
+| Clock controllers | two pulses per capture, none in shift | 20 captures, two pulses in each domain, on the RTL and on the final netlist | `scripts/occ_pulse` |
+| Scan | 16 chains, each in one domain | shift through all 16 chains passes on the final netlist (Q delay 0.1 ns) | `route-3`, `scripts/scan_shift` |
 | No unknown control output after reset | four-state simulation | 15,594 checks, 531 words, no X or Z | `scripts/four_state` |
-| Bench mutants | 85% of 30, 70% of 20 in control | 27 of 30; control 19 of 20 | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | lines 99.75%, branches 99.21% | `signoff --only coverage` |
+| Bench mutants | 85% of 30, 70% of 20 in control | 27 of 30; control 20 of 20 | `signoff` mutants |
+| Coverage | 90% of lines and branches | lines 99.75%, branches 99.21% | `signoff` coverage |
 
 ## Using it
 
@@ -63,19 +64,35 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants`,
-the clock controller pulse test and the four-state run on the RTL, the scan
-shift on the placed netlist,
-the flow through global placement with its constraint, macro, supply and
-floorplan checks, and `signoff run --early` on the placed database.
-`make signoff` rebuilds from a clean checkout to GDS, writes the hand-off
-views, runs `signoff run` in full and then the clock report, pulse test,
-scan shift and four-state run on the final design; it takes several hours.
-The other targets are listed by `make help`. Flow stages (`make synth`,
-`floorplan`, `place`, `cts`, `route`, `finish`) keep each stage's database
-under `build/flow`. ORFS redoes a stage when its inputs are newer than its
-database, by date rather than by content, so a fresh checkout rebuilds from
-synthesis.
+It runs two groups side by side. One runs the reference model's self-test,
+`signoff run --only lock,design,bench,coverage,mutants`, and the clock
+controller pulse test and the four-state run on the RTL (about 7 minutes),
+with its lines prefixed `[function]`. The other runs the flow through global
+placement with its constraint, macro, supply and floorplan checks,
+`signoff run --early` on the placed database and the scan shift on the
+placed netlist. Global placement takes most of the time (17 to 21 minutes on
+an idle machine, 30 with other runs beside it), so CI takes about 28
+minutes. A dry run from a clean clone with an empty HOME took 45 minutes on
+this machine with two flow runs beside it.
+
+`make signoff` builds from a clean checkout to GDS, writes the hand-off
+views (`make views`), and then runs the whole `signoff run --record` beside
+the project's scripts on the final design: the clock report, the
+pin-referenced modulator timing (`make bus-timing`), the pulse test and scan
+shift on the final netlist, the four-state run and the pulse test on the
+RTL. It fails unless the verdict is SIGNOFF PASS and every script passes.
+The flow takes about 2.5 hours on 8 threads, and the sign-off run another
+hour.
+
+Flow stages (`make synth`, `floorplan`, `place`, `cts`, `route`, `finish`)
+keep each stage's database under `build/flow`, with a stamp of the content
+of its inputs beside it (`flow/stage_stamps.py`). A stage is redone when its
+inputs' content changes, and a fresh checkout with `build/` back runs no
+stage (runs/stamps-1.rst). For a build made before the stamps, `make
+flow-adopt` stamps the databases as built from the current inputs. `make eco`
+repairs the routed database as flow variant `eco`; it does not converge yet
+(runs/eco-1.rst), so `make signoff` does not run it. The other targets are
+listed by `make help`.
 
 Tools that the project needs, all used where they are installed:
 `signoff` (the sign-off command, configured in `signoff/lugworm_dec.toml`),
@@ -91,52 +108,56 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK
 | `tb/` | self-checking Verilator testbench |
 | `model/` | Python reference model, filter design and the calibration studies |
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
-| `flow/` | ORFS settings, constraints by mode (`flow/sdc`) and the Tcl hooks |
-| `scripts/` | project checks: floorplan targets, clock controller pulse test |
+| `flow/` | ORFS settings, constraints by mode (`flow/sdc`), the Tcl hooks, the stage stamps, the ECO stage and the views |
+| `scripts/` | project checks: floorplan targets, clock report, pin-referenced modulator timing, pulse test, scan shift, four-state run, worst-path summary |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, arithmetic, design review, capture protocol, integration notes |
 | `runs/` | run table, run records and the layout picture |
 
 ## RTL freeze
 
-The RTL is frozen at commit `b88f700`: the routed runs asked for no RTL
-change. The outline follows from its synthesis (see the specification's
-floorplan section), and after freeze an RTL change needs a reason from a
-report, a review or a failing test.
+The RTL is frozen at commit `b88f700`, and the routed runs have asked for no
+RTL change. The outline derived from its synthesis (specification,
+Floorplan) is fixed in the flow settings, because the SoC reserves it. After
+freeze an RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Status
 
-Closed: the specification and interface documents, the reference model and
-bench vectors, the full RTL at its planned size (`HB2_TAPS` = 47), the
-testbench (nine runs, passing on the RTL and on both netlists), the
-constraints for the three modes, the clock structure by script (trunk, taps,
-padding, SRAM clock chains, `scan_clk` route) within every insertion and
-skew limit, routing with no violation and nothing above Metal5, LVS, IR drop,
-equivalence, crossings, the pulse test on the final netlist, and the
-hand-off views target.
+Closed in `route-3`: the electrical limits after extraction (SRAM read data
+buffered at the macros, Metal5 estimated at its extracted capacitance), the
+outline as fixed numbers, the pin-referenced timing of the modulator bus and
+`rst_mod_n` (design review, row 9), the clock insertion and skew limits, the
+crossings, LVS, IR drop, equivalence, the gate-level bench, the latency
+figure measured to the FIFO write, and stages redone by content.
 
 Open (signoff/pending):
 
-- Hold at the fast corner misses by 0.019 ns on 3 endpoints, and the
-  electrical limits after extraction miss on 28 pins in all (slew on 13,
-  capacitance on 14 SRAM read-data pins, fanout on one clock buffer). The
-  ECO stage written for them (`make eco`) does not converge: the router
-  cannot read back its own off-grid jogs at SRAM and block pins, and once
-  those nets are rerouted it reports about 365,000 violations. The repair
-  margins added from the clock tree on, and the split controller buffer,
-  built `route-2`: hold and fanout pass there, while 23 pins miss the slew
-  limit (worst 1.198 ns) and 9 the capacitance limit (worst 88 fF). A
-  whole sign-off run of `route-2` has not been made.
-- The kit's two extra DRC rule decks had not finished on the `route-1` GDS
-  after more than two hours. The other DRC decks are clean.
-- `runs/signoff.csv` waits for a whole run that ends.
-- ORFS redoes a stage when its inputs are newer than its database, by date,
-  not by content.
-- Three of the 30 drawn mutants survive (the clk_mod controller's gate clock
-  inverted, one delay-line macro's write clock inverted, the broadcast bus
-  register without reset), and one of the 20 control mutants (the use-count
-  sum register without reset); both bars are met.
-- The latency figure counts to `m_axis` (58 of 72 cycles), not to the FIFO
-  write, and `rst_mod_n` removal is timed from the mean arrival only.
+- Recovery of `rst_mod_n` from the mean clock arrival misses by 0.36 ns
+  (func) and 0.39 ns (capture) at the slow corner. Hold repair for its
+  removal from the clk_mod pin put about 1.9 ns of delay cells at the root of
+  the reset tree, and the tree's arrivals span more than the 1.75 ns window
+  that both checks leave together. A balanced reset tree, or a root delay
+  sized to the removal slack alone (about 1.4 ns), would meet both.
+- Hold misses by 0.069 ns into one SRAM data input (`u_capture/sel_q[40]`
+  to `u_dly/g_bank[1]`), past the flow's 0.1 ns margin.
+- `make eco` no longer stops on DRT-1010 or reroutes the whole design, but
+  leaves 38 Metal2 shorts at new and resized cells (runs/eco-1.rst).
+- The kit's extra DRC decks extra0 and extra4 did not end within a session,
+  so the whole run sets `[decks] extra_rules = false`; the other four ended
+  clean (runs/drc-1.rst).
+- The clk_mod leg from the port to the clock controller's output takes
+  0.657 ns in capture mode at the slow corner, against its 0.65 ns budget.
+- Three of the 30 drawn mutants survive; each is argued below.
+
+Surviving mutants:
+
+**Clock gate of u_occ_mod with its clock inverted.** With the clock inverted at the gate of `u_occ_mod`, the latch is open while clk_mod is high. Two capture pulses still come, but each starts at a falling edge, half a cycle before the rising edge that would have started it. The clk_mod registers still take the same values. The modulator bus changes 0.4 to 3.0 ns after a rising edge, so it is stable at both edges. The resets and `test_mode` are static during a capture, and `u_occ_h` starts only after the clk_mod pulses have ended. In functional and shift modes the gate is closed or not selected. Only timing can observe this mutant, through a timed gate-level simulation of a capture or static timing of the capture mode.
+
+**Delay-line macro with its write clock inverted.** With `A_CLK` of one delay-line macro inverted, the bank writes each vector at the falling edge. It uses the address and data set by the rising edge before it, so every word holds the same vector as before. The read address trails the write address by DELAY (1 to 255), so no word is read between its two possible write times. The contents differ only next to a reset. There the mutant has already written the last vector before the reset, and after a reset with the clocks held it never writes the reset vector to address 0. Those words are read only in the first DELAY cycles after the release. The use counts skip the aligned intervals of m = 0 and m = 64, because their vectors may predate the reset, so no output uses these words. A read of the macro contents through its BIST port, or a timed simulation of the macro, would observe this mutant.
+
+**Tree 7's broadcast register without a reset.** In functional mode clk_mod runs during every reset, so before the release this register loads zero from the trunk stage, which does have a reset. Across a reset with the clocks held, it keeps the last broadcast word. If that word is a commit, tree 7 copies its shadow set into its active set. The reset has already cleared the shadow set, so nothing changes. If the word is a load, a stale coefficient enters tree 7's shadow set. The estimator sends all 16 coefficients before every commit, so the stale value is overwritten before it can become active. Only a scan unload of the shadow registers after such a reset would observe this mutant.
+
+The use-count sum register without reset is killed by the held reset at the end of `test=reset_mod`: The reset_mod run ends with `rst_mod_n` pulsed in test mode, with `scan_en` high and `scan_clk` low, just after the clk_mod edge that sums a use-count set. Neither domain gets an edge during this reset, so a register without a reset keeps its value across it. If the use counts' summing flag (`summed`) had no reset, the set would be flagged valid after the release. It would then add an empty sample to the first calibration window, and the coefficients you read would no longer match the prediction. This test kills the mutant in which `summed` is never reset.
 
 The block is **not signed off**.
