@@ -147,3 +147,131 @@ steps and GDS of variant ``eco``, and any sign-off check on it. The stage's
 own failure checks (touched nets without guides, violations left after the
 last round, an unparsed line of the electrical report) were not seen to fail
 on a bad input.
+
+Shorts at the new cells
+-----------------------
+
+Every one of the 38 markers pairs a net that the stage routes again with an
+untouched net that keeps its wire. The first net ends at a pin of a new or
+resized cell, and the untouched net runs a Metal2 wire straight over that pin.
+For example, at the input of the hold buffer ``hold23651`` (pin ``A`` from
+x = 3398.205 to 3398.835 um)::
+
+    violation type: Short
+        srcs: net:sel_q\[115\] net:clknet_5_8__leaf_lw_cm_tap_6
+        bbox = (3398.3000, 190.9550) - (3398.5000, 191.2450) on Layer Metal2
+
+The box is exactly the Metal2 pad of the pin's access via (0.20 by 0.29 um),
+which lies inside the clock wire. The input pins of these cells are less than
+0.65 um wide, so a single Metal2 track (0.48 um pitch) crosses them, and pin
+access finds no planar access point on a standard cell
+(``#stdCellValidPlanarAp = 0``). When an untouched net holds that track, the
+router cannot reach the pin without a short. The new cells take the place of
+fillers, and the main route ran its Metal2 wires freely over fillers. On the
+placement of ``route-2``, 66 of the 94 new and resized cells had a routed wire
+of another net over them, among them all 18 cells with shorts, and 22 of the
+78 new cells had one over a pin. Why the second round, which routed both
+nets of every short again, ended at the same 38 was not found.
+
+The stage now keeps new cells away from such wires. After legalisation it
+collects the Metal1 and Metal2 shapes, vias included, of every net that no new
+or resized cell connects to. Each new cell with such a shape over a pin is
+moved. The shapes within 20 um and two rows of it become placement blockages,
+the legaliser runs again, and the blockages are removed after at most four
+passes. Resized cells stay where they are, because the resizer chose them for
+timing. Every untouched net with a wire within 0.5 um of a resized cell (or of
+a new cell still covered after the last pass) gets its guides back and is
+routed again. On the ``route-2`` placement, two passes cleared all 22 cells,
+and the largest move was 22 um.
+
+The router writes no final DRC report when it ends clean, so the last check
+takes the violation count from the last iteration in the log as well. Before,
+a clean route would have stopped the stage there.
+
+Result on route-3
+-----------------
+
+The stage ran on the routed database of ``route-3`` with four threads. The
+new design misses only hold and the fanout limit, so the repair inserted
+mostly hold buffers::
+
+    ECO:    1 min: before: slow: 0 slew, 0 capacitance, 2 fanout violators, setup +0.161 ns, hold -0.069 ns
+    ECO:    1 min: before: fast: 0 slew, 0 capacitance, 2 fanout violators, setup +3.193 ns, hold -0.082 ns
+    [INFO RSZ-0039] Resized 5 instances.
+    [INFO RSZ-0038] Inserted 6 buffers in 6 nets.
+    [INFO RSZ-0032] Inserted 83 hold buffers.
+    ECO:    3 min: placement pass 1: 33 of 89 new cells with a routed wire over a pin
+    ECO:    3 min: placement pass 2: 0 of 89 new cells with a routed wire over a pin
+    ECO:    3 min: 264 nets to reroute (68 with a non-default rule), 64415 cells kept in place
+    ECO:    3 min: 16 untouched nets over 5 resized and 0 covered new cells to reroute
+    ECO:   27 min: detailed route done
+
+The first route converged in its first round, at iteration 5 of 7, with no
+violation left. An earlier run of the same stage, stopped after the antenna
+repair, gave the same figures up to there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - route-2, old stage (first round)
+     - 1,432
+     - 148
+     - 111
+     - 49
+     - 45
+     - 43
+   * - route-3, new stage
+     - 1,123
+     - 72
+     - 62
+     - 2
+     - 2
+     - 0
+   * - route-3, route after antenna repair
+     - 74
+     - 11
+     - 14
+     - 2
+     - 2
+     - 2
+
+The route took 23.5 minutes, of which 10.4 for pin access over the whole
+design. The antenna check then found 6 nets over the limit (7 pins), and the
+repair inserted 8 diodes. The route after it took 26.6 minutes, because the
+router again took every net that still has guides (1,062 vertical wires in
+track assignment, against 1,060 in the first route). It left two markers at
+one place, a short of the same kind::
+
+    violation type: Short
+        srcs: net:g_tree\[4\].u_tree/g_element\[14\].shadow\[2\] net:net23621
+        bbox = (2618.3000, 171.2150) - (2618.5000, 171.5050) on Layer Metal2
+
+``net23621`` is a net of the repair, from the hold buffer ``hold23622`` to
+``place18872``. Before the antenna repair the row held no cell at
+x = 2618.4 um (between ``place18872`` and ``g_tree[4].u_tree/_4749_``), so
+the short lies at a pin of one of the new diodes, under the Metal2 wire of an
+untouched net. The antenna repair places its diodes without the check on
+the wires over them. The second round, which routed both nets again, ended at
+the same two markers (7, then 2 four times), as the second round did on
+``route-2``. The run was stopped there, after 79 minutes, at the time set
+for it.
+
+A next attempt could pass the diodes through the same placement check, or
+route again every net over them. It could also clear the guides of the nets
+that the first route finished, so that the route after the antenna repair
+takes only the repaired nets and not all 280 again.
+
+Not run or not checked: the after figures, fill, ``5_route.odb``, the finish
+steps and GDS of variant ``eco``, and any sign-off check on it. The stage did
+not converge on ``route-3`` within the time set. The check on the final
+violation count was seen to fail on a log with a count left, on a log without
+a count and on a report with a violation. The placement check found cells
+under wires on both designs. The check for rerouted nets without guides was
+not seen to fail.

@@ -14,6 +14,7 @@ proc eco_step {message} {
 }
 
 source $::env(LUGWORM_SCRIPTS)/eco_parasitics.tcl
+source $::env(LUGWORM_SCRIPTS)/eco_placement.tcl
 
 # Report the electrical violators and the worst slack at each corner
 proc report_figures {stage} {
@@ -94,6 +95,30 @@ foreach inst [$block getInsts] {
     }
 }
 log_cmd detailed_placement
+
+# Keep resized cells where they are, and move new cells off routed wires
+set new_cells {}
+set resized {}
+set own_nets {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[dict exists $masters [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        lappend resized $inst
+    } else {
+        lappend new_cells $inst
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set own_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+set boxes [wire_boxes $block $own_nets]
+set covered [place_clear_of_wires $block $new_cells $boxes]
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -155,24 +180,6 @@ foreach net [$block getNets] {
 if {[llength $unguided]} {
     error "ECO: global route left [llength $unguided] touched nets without guides: [lrange $unguided 0 9]"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
-
-# Route with the main route's arguments (detail_route.tcl)
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-lappend route_args -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
-
-# Stop each round at iteration 7, after one stubborn-tiles pass, instead of
-# the flow's 64. Shorts against wires that the router may not move never
-# clear in the stubborn passes, and each of those takes minutes over the
-# whole die. The next round routes the nets on those shorts.
-lappend route_args -droute_end_iter 7
 
 # Give a net back its guides and destroy its wires, so that the router
 # routes it again
@@ -197,6 +204,43 @@ proc reroute_nets {names} {
         }
     }
 }
+
+# Route again the untouched nets with wires over a resized cell, or over a
+# new cell that stayed under a wire. The router does not reach such a pin
+# when only the nets on the short are routed again, because the wires around
+# them stay fixed.
+set crossing {}
+foreach name [nets_over [concat $resized [dict keys $covered]] $boxes 500] {
+    if {![dict exists $reroute $name]} {
+        lappend crossing $name
+    }
+}
+reroute_nets $crossing
+foreach name $crossing {
+    set net [$block findNet $name]
+    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "ECO: net $name over a resized or covered cell has no guides to route it again"
+    }
+}
+eco_step "[llength $crossing] untouched nets over [llength $resized] resized and [dict size $covered] covered new cells to reroute"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+
+# Route with the main route's arguments (detail_route.tcl)
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+lappend route_args -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
+
+# Stop each round at iteration 7, after one stubborn-tiles pass, instead of
+# the flow's 64. Shorts against wires that the router may not move never
+# clear in the stubborn passes, and each of those takes minutes over the
+# whole die. The next round routes the nets on those shorts.
+lappend route_args -droute_end_iter 7
 
 # Route, and route again with the untouched nets that the router names. It
 # stops on a pin without access point (DRT-1231), which belongs to an
@@ -261,12 +305,27 @@ eco_step "$rounds antenna repair rounds"
 if {![design_is_routed]} {
     error "ECO: the design has unrouted nets"
 }
-set drc [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-close $drc
+
+# The router writes no final DRC report when it ends clean, so take its last
+# count from the log as well.
+flush stdout
+set channel [open $::env(LOG_DIR)/5_4_eco.log]
+set counts [regexp -all -inline -line {Number of violations = (\d+)\.} [read $channel]]
+close $channel
+if {![llength $counts]} {
+    error "ECO: the log holds no violation count of the detailed route"
+}
+set violations [lindex $counts end]
+set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+if {[file exists $report]} {
+    set channel [open $report]
+    set violations [expr {max($violations, [regexp -all -line {^\s*violation type:} [read $channel]])}]
+    close $channel
+}
 if {$violations} {
     error "ECO: detailed route left $violations violations, see 5_4_eco_drc.rpt"
 }
+eco_step "detailed route ends with no violations"
 
 # Fill and connect the new cells
 log_cmd filler_placement $::env(FILL_CELLS)
