@@ -96,12 +96,12 @@ that the stage reached does not give.
      - 0 (router and sign-off main decks); extra decks left out
      - 1,107,849
    * - `eco-1 <eco-1.rst>`_
-     - routed-design ECO on route-2's database
+     - routed-design ECO on route-2's and route-3's databases
      - \-
      - \-
      - \-
      - \-
-     - 38 (router, not converged)
+     - 38 (route-2); 0, then 2 after antenna repair (route-3); not converged
      - \-
    * - `drc-1 <drc-1.rst>`_
      - the kit's extra DRC decks on route-2's GDS

@@ -115,8 +115,12 @@ ECO stage
 ---------
 
 ``make eco`` (``runs/eco-1.rst``) no longer stops on DRT-1010 or reroutes the
-whole design, but leaves 38 Metal2 shorts at new and resized cells on
-route-2, so it is not part of ``make signoff``, and route-3 has no ECO.
+whole design. On route-2 it left 38 Metal2 shorts at new and resized cells,
+under untouched nets' wires. With new cells kept from under other nets'
+Metal2, its run on route-3's database repaired the hold path (83 hold
+buffers) and routed to 0 violations, but the antenna repair after it left 2
+markers at a new diode, and the run was stopped at 79 minutes. It is not part
+of ``make signoff``, and route-3 has no ECO.
 
 DRC
 ---

@@ -58,6 +58,17 @@ since) and judged by the whole run of commit `1a2a60a`, whose figures are in
 | Bench mutants | 85% of 30, 70% of 20 in control | 27 of 30; control 20 of 20 | `signoff` mutants |
 | Coverage | 90% of lines and branches | lines 99.75%, branches 99.21% | `signoff` coverage |
 
+At-speed capture runs with the functional uncertainties (0.225 ns clk_mod,
+0.3 ns hclk, 0.05 ns hold) in the same whole run. Its worst slack (ns) by
+capturing clock:
+
+| Capture mode | Setup clk_mod | Setup hclk | Recovery | Hold clk_mod | Hold hclk | Removal |
+|---|---|---|---|---|---|---|
+| slow corner | +0.161 | +1.325 | **-0.390** | **-0.069** | +0.245 | +0.874 |
+| fast corner | +2.790 | +3.339 | +2.293 | **-0.063** | +0.040 | +0.353 |
+
+runs/route-3.rst gives the same for func and shift.
+
 ## Using it
 
 The test command, which CI runs through `.ci/run`, is:
@@ -71,9 +82,11 @@ with its lines prefixed `[function]`. The other runs the flow through global
 placement with its constraint, macro, supply and floorplan checks,
 `signoff run --early` on the placed database and the scan shift on the
 placed netlist. Global placement takes most of the time (17 to 21 minutes on
-an idle machine, 30 with other runs beside it), so CI takes about 28
-minutes. A dry run from a clean clone with an empty HOME took 45 minutes on
-this machine with two flow runs beside it.
+an idle machine, 30 with other runs beside it), so CI should take about 28
+minutes on an idle machine; no idle dry run was made. Dry runs from a clean
+clone with an empty HOME took 45 and 40 minutes on this machine with other
+flow and sign-off runs beside them. With the checks in series, the last
+landing's CI took 41 minutes.
 
 `make signoff` builds from a clean checkout to GDS, writes the hand-off
 views (`make views`), and then runs the whole `signoff run --record` beside
@@ -99,6 +112,16 @@ Tools that the project needs, all used where they are installed:
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, OpenROAD, Verilator, Icarus
 Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK
 (`$PDK_ROOT/ihp-sg13g2`, with its SRAM macros).
+
+## Release 1.0
+
+Release 1.0 is the commit whose message begins "Release 1.0". Its layout is
+`route-3`, the best routed database, and it is **not signed off**: the
+release run (`signoff run --release`, runs/release-1.rst) ends SIGNOFF FAIL
+through slack alone, the recovery and hold misses listed below, with the
+other 29 checks passed and every figure equal to `runs/signoff.csv`. The
+hand-off views are written by `make views` from that database, and
+doc/integration.rst describes them for chip integration.
 
 ## Repository
 
@@ -141,8 +164,12 @@ Open (signoff/pending):
   sized to the removal slack alone (about 1.4 ns), would meet both.
 - Hold misses by 0.069 ns into one SRAM data input (`u_capture/sel_q[40]`
   to `u_dly/g_bank[1]`), past the flow's 0.1 ns margin.
-- `make eco` no longer stops on DRT-1010 or reroutes the whole design, but
-  leaves 38 Metal2 shorts at new and resized cells (runs/eco-1.rst).
+- `make eco` no longer stops on DRT-1010 or reroutes the whole design. On
+  `route-3` it repairs the hold path (83 hold buffers, 6 buffers, 5 resized
+  cells) and its first route ends with 0 violations, now that new cells are
+  kept from under other nets' Metal2, but the antenna repair after it leaves
+  2 markers at a new diode, so it is not part of `make signoff`
+  (runs/eco-1.rst).
 - The kit's extra DRC decks extra0 and extra4 did not end within a session,
   so the whole run sets `[decks] extra_rules = false`; the other four ended
   clean (runs/drc-1.rst).
