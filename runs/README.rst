@@ -111,6 +111,22 @@ that the stage reached does not give.
      - \-
      - 0 in four decks, two unfinished
      - \-
+   * - `ci-1 <ci-1.rst>`_
+     - CI dry runs with the function checks beside the flow
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `release-1 <release-1.rst>`_
+     - release run on route-3, SIGNOFF FAIL through slack
+     - -0.360 (recovery)
+     - -112.4
+     - -0.069 (sign-off, slow corner)
+     - 0
+     - 0 (main decks)
+     - 1,107,849
    * - `stamps-1 <stamps-1.rst>`_
      - stages redone by content, on copies of route-2's databases
      - \-

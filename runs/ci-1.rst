@@ -1,0 +1,40 @@
+CI with the function checks beside the flow
+===========================================
+
+CI ran every check in series and took 41 minutes (2,484 s) at the last
+landing, 21 of them in global placement. ``make ci`` now runs the reference
+model, the function checks through ``signoff``, the pulse test and the
+four-state run as one group, beside the flow through global placement, its
+checks, ``signoff run --early`` and the scan shift as the other, with the
+flow at 8 threads.
+
+Two dry runs of ``.ci/run`` from a clean clone with an empty HOME, on this
+machine with flow and sign-off runs beside them (load 12 to 20 on 15 cores):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Result
+     - Time
+     - Function group
+     - Global placement
+   * - ``2f29b0e``
+     - passed
+     - 45 min (2,705 s)
+     - 7 min
+     - 30 min
+   * - ``5bb474a``
+     - passed
+     - 40 min (2,426 s)
+     - 7 min
+     - about 28 min
+
+The function group now ends long before the flow, so CI takes as long as the
+flow group: synthesis, floorplan, global placement (17 to 21 minutes on an
+idle machine), scan stitching (3 minutes), the checks and the early run. No
+run was made on an idle machine, so the 20-minute aim is not shown, and the
+flow group alone is above it. Scan stitching spends its 3 minutes tracing
+each flop's clock through nets of thousands of pins, and a cache per net
+would save most of it; it was not changed, because it is an input of the
+placement stage of the routed design.

@@ -27,7 +27,8 @@ gives each class with its figures before and after.
 
 Figures are sign-off figures of `route-3` (extracted parasitics, slow and
 fast corners with their RC, 5% derates, uncertainties) unless the row names
-a project script. The RTL is frozen at commit `b88f700`. `route-3` was built
+a project script. Project scripts ran in `make signoff` on the same layout.
+The RTL is frozen at commit `b88f700`. `route-3` was built
 by the flow of commit `e699783` (its flow stage inputs have not changed
 since) and judged by the whole run of commit `1a2a60a`, whose figures are in
 `runs/signoff.csv`: verdict SIGNOFF OPEN, 28 checks passed, slack open.
@@ -41,8 +42,8 @@ since) and judged by the whole run of commit `1a2a60a`, whose figures are in
 | Electrical limits | Liberty and SDC slew, capacitance, fanout 8 | met at every corner in every mode (route-2: 23 slew and 9 capacitance pins over) | `route-3`, `signoff` electrical |
 | Insertion, skew | 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk); skew 0.6 ns | clk_mod 1.85 to 2.50 ns (skew 0.34), hclk 1.87 to 2.37 ns (0.22), scan_clk 2.49 to 2.86 ns (0.37), slow corner; chain ends within 0.115 ns of their mean; clk_mod port-to-controller leg 0.657 ns in capture against its 0.65 ns budget | `route-3`, `scripts/clock_report.sh` |
 | Modulator bus and `rst_mod_n` from the clk_mod pin | 0.4 to 3.0 ns after the edge at the pin | met in func and capture at both corners: bus setup +2.497 ns, hold +0.023 ns, reset recovery +1.653 ns, removal +0.427 ns (worst of each) | `route-3`, `scripts/bus_timing` |
-| Throughput | at least 500 samples per 1000 cycles | 500 | bench `test=workload` |
-| Latency, pins to FIFO write | at most 72 clk_mod cycles | 48 (57 to m_axis) | bench `test=workload` |
+| Throughput | at least 500 samples per 1000 cycles | 500 | `route-3` whole run, `signoff` goals (bench `test=workload`), commit `1a2a60a` |
+| Latency, pins to FIFO write | at most 72 clk_mod cycles | 48 (57 to m_axis) | `route-3` whole run, `signoff` goals (bench `test=workload`), commit `1a2a60a` |
 | Size | about 32,000 cells planned | 51,948 cells, buffers and ties aside (64,415 placed); the planned size was corrected to 51,948 at 47 taps | `route-3`, `signoff` size; `synth-1`, `place-3` |
 | Outline | die area at most 2,815,200 um2 | die 4,092.00 x 687.96 um (2,815,132 um2), core 4,082.40 x 680.40 um, fixed in the flow settings | `route-3`, `signoff` goals and floorplan check |
 | Utilization | 52% at the start | 58.9% after placement, 62.5% routed (cells and macros over the core) | `route-3` |
@@ -52,11 +53,11 @@ since) and judged by the whole run of commit `1a2a60a`, whose figures are in
 | Equivalence, crossings, structure | proved, listed | equiv and rtl pass; crossings 13 of 13; structure 7 of 7 | `route-3`, `signoff` |
 | Gate-level bench | every run on both netlists | 18 of 18 | `route-3`, `signoff` gatesim |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | `make views`: 13 files, Liberty and SPEF for slow, fast and typical, each corner in a session of its own | `route-3` |
-| Clock controllers | two pulses per capture, none in shift | 20 captures, two pulses in each domain, on the RTL and on the final netlist | `scripts/occ_pulse` |
+| Clock controllers | two pulses per capture, none in shift | 20 captures, two pulses in each domain, on the RTL and on the final netlist | `route-3`, `make signoff` (`scripts/occ_pulse`), commit `e699783` |
 | Scan | 16 chains, each in one domain | shift through all 16 chains passes on the final netlist (Q delay 0.1 ns) | `route-3`, `scripts/scan_shift` |
-| No unknown control output after reset | four-state simulation | 15,594 checks, 531 words, no X or Z | `scripts/four_state` |
-| Bench mutants | 85% of 30, 70% of 20 in control | 27 of 30; control 20 of 20 | `signoff` mutants |
-| Coverage | 90% of lines and branches | lines 99.75%, branches 99.21% | `signoff` coverage |
+| No unknown control output after reset | four-state simulation | 15,594 checks, 531 words, no X or Z | `route-3`, `make signoff` (`scripts/four_state`), commit `e699783` |
+| Bench mutants | 85% of 30, 70% of 20 in control | 27 of 30; control 20 of 20 | `route-3` whole run, `signoff` mutants, commit `1a2a60a` |
+| Coverage | 90% of lines and branches | lines 99.75%, branches 99.21% | `route-3` whole run, `signoff` coverage, commit `1a2a60a` |
 
 At-speed capture runs with the functional uncertainties (0.225 ns clk_mod,
 0.3 ns hclk, 0.05 ns hold) in the same whole run. Its worst slack (ns) by
@@ -84,8 +85,9 @@ placement with its constraint, macro, supply and floorplan checks,
 placed netlist. Global placement takes most of the time (17 to 21 minutes on
 an idle machine, 30 with other runs beside it), so CI should take about 28
 minutes on an idle machine; no idle dry run was made. Dry runs from a clean
-clone with an empty HOME took 45 and 40 minutes on this machine with other
-flow and sign-off runs beside them. With the checks in series, the last
+clone with an empty HOME took 45 and 40 minutes (commits `2f29b0e` and
+`5bb474a`, runs/ci-1.rst) on this machine with other flow and sign-off runs
+beside them. With the checks in series, the last
 landing's CI took 41 minutes.
 
 `make signoff` builds from a clean checkout to GDS, writes the hand-off
