@@ -620,10 +620,20 @@ builder and balanced by ``flow/scripts/clock_balance.tcl`` after it:
   to the two controllers.
 - The trunk and ``scan_clk`` nets have twice the width and spacing.
 
-The reset trees that placement builds from single-drive buffers are resized
-to ``sg13g2_buf_8`` with the clock tree, because ``rst_mod_n`` and ``hresetn``
-are timed to every register (recovery and removal) and cross the whole
-strip.
+Both resets are timed to every register of their domain (recovery and
+removal) and cross the whole strip. The ``hresetn`` tree that placement
+builds from single-drive buffers is resized to ``sg13g2_buf_8`` with the
+clock tree. The ``rst_mod_n`` tree is built again with the clock tree
+(``flow/scripts/reset_tree.tcl``), because its delay must fall in a window
+(see Timing budget): the tree that placement builds by repair is taken
+apart, and its 7,883 sinks are split by recursive bisection, along the
+longer side of each group's bounding box, into two halves, three parts of
+each and then groups of six, down to leaves of at most eight sinks. Each
+group's buffer stands at the centre of its sinks (``sg13g2_buf_16`` at the
+two upper levels, ``sg13g2_buf_8`` at the next two, ``sg13g2_buf_4`` at the
+leaves), so that every sink is five stages from the port buffer. Hold repair
+for the removal from the ``clk_mod`` pin then adds the common delay at the
+root.
 
 
 Timing budget
@@ -696,8 +706,18 @@ the next vector. Hold repair therefore adds about 2.65 - 0.4 + 0.05 = 2.3 ns
 where needed, at both corners. Setup from the pin then has
 7.5 + 2.65 - 0.225 - 3.0 - 2.3 = 4.6 ns left, and the check from the mean
 arrival has 4.3 - 2.3 = 2.0 ns left for the wire, the scan mux and setup.
-``rst_mod_n`` is released by a source on the same clock, but it is timed
-from the mean arrival only, so its removal against the pin is not checked.
+``rst_mod_n`` is released by a source on the same clock. Sign-off times its
+recovery from the mean arrival, with the budget above. Its removal is timed
+from the pin as well, like the bus's hold: in the flow's constraints once
+the tree is built (``flow/sdc/tree.sdc``), and on the routed design by
+``scripts/bus_timing``. Both checks together leave the reset tree a window
+at the slow corner: at most about 4.3 ns less the recovery time (0.2 ns)
+and the 5% derate, from recovery, and at least the latest register clock
+(about 2.5 ns with derate) + 0.05 - 0.4 ns less the removal time (0.18 ns),
+from removal, that is about 2.0 to 3.8 ns. The tree that placement built by
+repair spread its arrivals over 1.6 ns (0.45 to 2.1 ns, 4 to 14 stages), so
+the root delay that repair added for removal pushed its late branches past
+recovery (route-3). The balanced tree spreads them over about 0.3 ns.
 
 
 Verification

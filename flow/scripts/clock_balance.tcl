@@ -1,6 +1,7 @@
 # Clock tree balance and repair
 
 source $::env(LUGWORM_SCRIPTS)/clock_util.tcl
+source $::env(LUGWORM_SCRIPTS)/reset_tree.tcl
 
 set block [ord::get_db_block]
 set ::lw_block $block
@@ -152,11 +153,15 @@ if {$padded} {
 
 detailed_placement
 
-# Strengthen the reset trees. Placement built them from single-drive buffers,
+# Build rst_mod_n's tree again, balanced (reset_tree.tcl)
+lw_reset_tree rst_mod_n
+detailed_placement
+
+# Strengthen the hresetn tree. Placement built it from single-drive buffers,
 # ten deep across the strip, and setup repair keeps each cell's footprint.
 set strong [[ord::get_db] findMaster sg13g2_buf_8]
 set resized 0
-foreach port {rst_mod_n hresetn} {
+foreach port {hresetn} {
     set queue [list [[$block findBTerm $port] getNet]]
     while {[llength $queue]} {
         set queue [lassign $queue net]
@@ -183,6 +188,7 @@ source $::env(LUGWORM_SDC_DIR)/flow.sdc
 source $::env(LUGWORM_SDC_DIR)/tree.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+lw_reset_tree_report rst_mod_n
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 4 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
@@ -197,6 +203,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+lw_reset_tree_report rst_mod_n
 report_worst_slack -max
 report_worst_slack -min
 report_tns
