@@ -291,10 +291,35 @@ proc route_eco {} {
 route_eco
 eco_step "detailed route done"
 
-# Repair antennas where the new wires break the rule
+# Repair antennas where the new wires break the rule. The repair places its
+# diodes beside the gates without regard to the wires over them; on route-3
+# one diode stood under another net's Metal2 wire, and the route after the
+# repair left a short at its pin. Every net with a wire within 0.5 um of a new
+# diode, and every net that a diode joins, is routed again with it.
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    set known {}
+    foreach inst [$block getInsts] {
+        dict set known [$inst getName] 1
+    }
     repair_antennas
+    set diodes {}
+    set diode_nets {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $known [$inst getName]]} {
+            continue
+        }
+        lappend diodes $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                dict set diode_nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    set over [nets_over $diodes [wire_boxes $block $diode_nets] 500]
+    reroute_nets [concat $over [dict keys $diode_nets]]
+    eco_step "antenna round [expr {$rounds + 1}]: [llength $diodes] diodes on [dict size $diode_nets] nets,\
+        [llength $over] other nets over them routed again"
     route_eco
     incr rounds
 }
@@ -303,7 +328,9 @@ eco_step "$rounds antenna repair rounds"
 
 # Stop on what the router left
 if {![design_is_routed]} {
-    error "ECO: the design has unrouted nets"
+    design_is_routed -verbose
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+    error "ECO: the design has unrouted nets (named above, database in 5_4_eco_unrouted.odb)"
 }
 
 # The router writes no final DRC report when it ends clean, so take its last
