@@ -6,7 +6,7 @@ hclk). Shift runs on ``scan_clk``, and capture runs at speed on the
 functional clocks. A clock controller at the root of each domain gives the
 capture pulses, first two clk_mod pulses and then two hclk pulses.
 
-The figures below are those of run ``route-3`` (the same as ``route-1``).
+The figures below are those of run ``route-4`` (the same as ``route-1``).
 Its scan insertion report gives 15 clk_mod chains of 538 to 542 flops and
 one hclk chain of 627 flops, 8,725 in all. A load therefore takes
 627 ``scan_clk`` periods (25.1 us at 25 MHz). ``scripts/occ_pulse`` gave

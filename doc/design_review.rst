@@ -109,10 +109,12 @@ fix is part of the specification.
        this needs. Sign-off keeps the specification's budget from the mean
        arrival. ``scripts/bus_timing`` times the bus (setup, hold) and
        ``rst_mod_n`` (recovery, removal) from the pin on the routed design.
-     - ``scripts/bus_timing`` on ``route-3``: passes in func and capture at
-       both corners (bus hold +0.023 ns, removal +0.427 ns at worst). The
-       reset delay that removal needed costs 0.36 ns of recovery from the
-       mean arrival, which stays open (``runs/route-3.rst``)
+     - ``scripts/bus_timing`` on ``route-4``: passes in func and capture at
+       both corners (bus hold +0.075 ns, removal +0.428 ns at worst), and
+       sign-off's recovery from the mean arrival passes too (+0.828 ns at
+       worst), with the ``rst_mod_n`` tree built balanced
+       (``runs/route-4.rst``). On ``route-3`` the reset delay that removal
+       needed had cost 0.36 ns of recovery (``runs/route-3.rst``)
    * - 10
      - A full-size first calibration step loads signal noise into the
        coefficients.

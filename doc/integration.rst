@@ -7,7 +7,9 @@ north, and the receiver SoC carries two copies, one for each of the I and Q
 converters. Everything seen at the ports is specified in Interface.
 
 The views in ``build/views`` were built by ``make views`` from the routed
-database of run ``route-3`` (runs/route-3.rst).
+database of run ``route-4`` (runs/route-4.rst), which one whole sign-off run
+passed in every mode at both corners (the run record gives the verdict and
+its figures). What stays open at block level is listed under Known limits.
 
 
 Outline
@@ -167,10 +169,14 @@ window holds at the pins, and time the modulator's outputs against it.
 
 Note that the block's sign-off counts the port budgets from the mean arrival
 of the clock at the registers (specification, Timing budget). The flow also
-times the hold of ``mod_sel`` and ``mod_frame`` against the ``clk_mod`` pin
-and adds the delay this needs. The Liberty's setup and hold arcs are taken
-from the ``clk_mod`` pin, so the SoC's timing run checks the window directly
-at the pins, ``rst_mod_n`` included.
+times the hold of ``mod_sel`` and ``mod_frame`` and the removal of
+``rst_mod_n`` against the ``clk_mod`` pin and adds the delay this needs, and
+``scripts/bus_timing`` checks all four (setup, hold, recovery, removal) from
+the pin on the routed design. On ``route-4`` it passed in func and capture at
+both corners; its worst figures were bus hold +0.075 ns and ``rst_mod_n``
+removal +0.428 ns. The Liberty's setup and hold arcs are taken from the
+``clk_mod`` pin, so the SoC's timing run checks the window directly at the
+pins, ``rst_mod_n`` included.
 
 
 Hand-off views
@@ -240,3 +246,9 @@ Known limits
 - The Liberty models the functional mode only, with ``test_mode`` and
   ``scan_en`` low and ``scan_clk`` stopped. Time scan test from the netlist,
   the SPEF and the shift and capture SDC files.
+- DRC was run with the kit's main, back-end and well decks. Its extra decks
+  ``extra0`` (front end) and ``extra4`` (latch-up) did not end within a
+  session on an earlier layout, so the sign-off configuration leaves the
+  extra decks out (runs/drc-1.rst). Run them on the merged SoC GDS.
+- The block's routed-design ECO stage (``make eco``) is not part of the
+  released flow; see the README for its state.

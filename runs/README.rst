@@ -8,7 +8,7 @@ flow's own figure over both corners with ideal clocks, before hold repair. Overf
 final global-placement overflow, and area the standard-cell area (macros take another
 628,089 um2). For ``cts-2`` the figures are the flow's after global routing and its
 repair, with the clocks propagated, and overflow is global routing's; for
-``route-1`` and ``route-3`` they are sign-off's. A dash marks a figure
+``route-1``, ``route-3`` and ``route-4`` they are sign-off's. A dash marks a figure
 that the stage reached does not give.
 
 .. list-table::
@@ -95,6 +95,14 @@ that the stage reached does not give.
      - 0
      - 0 (router and sign-off main decks); extra decks left out
      - 1,107,849
+   * - `route-4 <route-4.rst>`_
+     - route-3's placement, balanced rst_mod_n tree and SRAM hold margin from the tree stage on; whole sign-off run, SIGNOFF PASS
+     - +0.121
+     - 0
+     - +0.078 (sign-off, fast corner)
+     - 0
+     - 0 (router and sign-off main decks); extra decks left out
+     - 1,103,605
    * - `eco-1 <eco-1.rst>`_
      - routed-design ECO on route-2's and route-3's databases
      - \-
@@ -142,7 +150,7 @@ north edge, and the TopMetal1 supply straps across the strip.
 
 .. image:: placed.png
 
-The second picture shows ``route-3`` from its GDS (``make final-image``): Metal2 to Metal5
+The second picture shows ``route-4`` from its GDS (``make final-image``): Metal2 to Metal5
 and the TopMetal1 straps. Metal5, the horizontal layer, also crosses the macros.
 
 .. image:: routed.png

@@ -13,62 +13,62 @@ level, `lugworm_dec`, a 6:1 strip with seven SRAM macros along its long edges.
 
 ![Routed design](runs/routed.png)
 
-The design is **not signed off**. Its third layout (`route-3`, above), built
-by the committed flow from a clean clone and judged by one whole
-`signoff run --record` (`runs/signoff.csv`), passes every check but slack:
-recovery of `rst_mod_n` misses by 0.36 ns (func) and 0.39 ns (capture) at the
-slow corner, and one SRAM data input misses hold by 0.069 ns. The verdict is
-SIGNOFF OPEN, with those items, the unconverged ECO stage, the kit's two
-extra DRC decks that do not end within a session, and a 7 ps miss of the
-project's own clock-leg budget listed in signoff/pending. runs/route-3.rst
-gives each class with its figures before and after.
+The design is **signed off**. Its fourth layout (`route-4`, above), built by
+the committed flow and judged by one whole `signoff run --record` that
+`make signoff` ran from a clean checkout (`runs/signoff.csv`), ends SIGNOFF
+PASS in `func`, `shift` and `capture` at the slow and fast corners, and the
+project's own scripts pass on the same layout. Open items stay listed in
+signoff/pending: the kit's two extra DRC decks that do not end within a
+session (left out by the configuration, with its reason), and the
+routed-design ECO stage, which is not part of the released flow.
+runs/route-4.rst gives the run; runs/route-3.rst the classes before it.
 
 ## Targets and results
 
-Figures are sign-off figures of `route-3` (extracted parasitics, slow and
-fast corners with their RC, 5% derates, uncertainties) unless the row names
-a project script. Project scripts ran in `make signoff` on the same layout.
-The RTL is frozen at commit `b88f700`. `route-3` was built
-by the flow of commit `e699783` (its flow stage inputs have not changed
-since) and judged by the whole run of commit `1a2a60a`, whose figures are in
-`runs/signoff.csv`: verdict SIGNOFF OPEN, 28 checks passed, slack open.
+Figures are sign-off figures of `route-4` (extracted parasitics, slow and
+fast corners with their RC, 5% derates, uncertainties) from the whole run
+that `make signoff` started in a clean clone of commit `3347884`, unless the
+row names a project script; the project's scripts ran in the same `make
+signoff`. The RTL is frozen at commit `b88f700`. `route-4` was built by the
+flow of commit `97de6c1` (the flow stage inputs have not changed since).
+Verdict: SIGNOFF PASS, 29 checks passed.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| clk_mod, functional and capture | 7.5 ns (133.33 MHz) | setup met, worst +0.161 ns at the slow corner (SRAM read into `u_dly`); **recovery not met**: `rst_mod_n` -0.360 ns (func), -0.390 ns (capture) at the slow corner | `route-3`, `signoff` slack |
-| hclk, functional and capture | 10 ns (100 MHz) | met, worst +1.325 ns at the slow corner (AHB address to `u_regs`) | `route-3`, `signoff` slack |
-| scan_clk, shift | 40 ns (25 MHz) | met, worst +26.8 ns | `route-3`, `signoff` slack |
-| Hold, slow and fast corners | 0.05 ns uncertainty | **not met**: -0.069 ns (slow), -0.063 ns (fast), `u_capture/sel_q[40]` into an SRAM data input, 1 and 3 of 17,804 endpoints | `route-3`, `signoff` slack |
-| Electrical limits | Liberty and SDC slew, capacitance, fanout 8 | met at every corner in every mode (route-2: 23 slew and 9 capacitance pins over) | `route-3`, `signoff` electrical |
-| Insertion, skew | 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk); skew 0.6 ns | clk_mod 1.85 to 2.50 ns (skew 0.34), hclk 1.87 to 2.37 ns (0.22), scan_clk 2.49 to 2.86 ns (0.37), slow corner; chain ends within 0.115 ns of their mean; clk_mod port-to-controller leg 0.657 ns in capture against its 0.65 ns budget | `route-3`, `scripts/clock_report.sh` |
-| Modulator bus and `rst_mod_n` from the clk_mod pin | 0.4 to 3.0 ns after the edge at the pin | met in func and capture at both corners: bus setup +2.497 ns, hold +0.023 ns, reset recovery +1.653 ns, removal +0.427 ns (worst of each) | `route-3`, `scripts/bus_timing` |
-| Throughput | at least 500 samples per 1000 cycles | 500 | `route-3` whole run, `signoff` goals (bench `test=workload`), commit `1a2a60a` |
-| Latency, pins to FIFO write | at most 72 clk_mod cycles | 48 (57 to m_axis) | `route-3` whole run, `signoff` goals (bench `test=workload`), commit `1a2a60a` |
-| Size | about 32,000 cells planned | 51,948 cells, buffers and ties aside (64,415 placed); the planned size was corrected to 51,948 at 47 taps | `route-3`, `signoff` size; `synth-1`, `place-3` |
-| Outline | die area at most 2,815,200 um2 | die 4,092.00 x 687.96 um (2,815,132 um2), core 4,082.40 x 680.40 um, fixed in the flow settings | `route-3`, `signoff` goals and floorplan check |
-| Utilization | 52% at the start | 58.9% after placement, 62.5% routed (cells and macros over the core) | `route-3` |
-| Routing layers, supply | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | nothing above Metal5; routing, antenna and grid checks pass | `route-3`, `signoff` |
-| Static IR drop | 2% per rail | 0.079% (VDD), 0.096% (VSS) at 118.8 mW (workload, typical corner), fed at the TopMetal1 pins | `route-3`, `signoff` ir |
-| DRC, LVS | none | DRC clean (the kit's main, back-end and well decks, 590 rules; its extra decks left out, runs/drc-1.rst); LVS clean (340,300 instances, 65,034 nets) | `route-3`, `signoff` |
-| Equivalence, crossings, structure | proved, listed | equiv and rtl pass; crossings 13 of 13; structure 7 of 7 | `route-3`, `signoff` |
-| Gate-level bench | every run on both netlists | 18 of 18 | `route-3`, `signoff` gatesim |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | `make views`: 13 files, Liberty and SPEF for slow, fast and typical, each corner in a session of its own | `route-3` |
-| Clock controllers | two pulses per capture, none in shift | 20 captures, two pulses in each domain, on the RTL and on the final netlist | `route-3`, `make signoff` (`scripts/occ_pulse`), commit `e699783` |
-| Scan | 16 chains, each in one domain | shift through all 16 chains passes on the final netlist (Q delay 0.1 ns) | `route-3`, `scripts/scan_shift` |
-| No unknown control output after reset | four-state simulation | 15,594 checks, 531 words, no X or Z | `route-3`, `make signoff` (`scripts/four_state`), commit `e699783` |
-| Bench mutants | 85% of 30, 70% of 20 in control | 27 of 30; control 20 of 20 | `route-3` whole run, `signoff` mutants, commit `1a2a60a` |
-| Coverage | 90% of lines and branches | lines 99.75%, branches 99.21% | `route-3` whole run, `signoff` coverage, commit `1a2a60a` |
+| clk_mod, functional and capture | 7.5 ns (133.33 MHz) | met: setup +0.121 ns at the slow corner (SRAM read into `u_dly`); `rst_mod_n` recovery +0.856 ns (func), +0.828 ns (capture) | `route-4`, `signoff` slack |
+| hclk, functional and capture | 10 ns (100 MHz) | met, worst +1.380 ns at the slow corner (AHB address to `u_regs`) | `route-4`, `signoff` slack |
+| scan_clk, shift | 40 ns (25 MHz) | met, worst +26.8 ns | `route-4`, `signoff` slack |
+| Hold, slow and fast corners | 0.05 ns uncertainty | met: +0.265 ns (slow), +0.078 ns (fast, shift); SRAM data inputs +0.319 and +0.090 ns (route-3: -0.069 and -0.063) | `route-4`, `signoff` slack |
+| Electrical limits | Liberty and SDC slew, capacitance, fanout 8 | met at every corner in every mode (route-2: 23 slew and 9 capacitance pins over) | `route-4`, `signoff` electrical |
+| Insertion, skew | 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk); skew 0.6 ns | slow corner: clk_mod 1.81 to 2.44 ns (skew 0.34), hclk 1.87 to 2.37 ns (0.22), scan_clk 2.48 to 2.83 ns (0.35); chain ends within 0.105 ns of their mean; clk_mod port-to-controller leg 0.608 ns (capture) against 0.65 ns | `route-4`, `scripts/clock_report.sh` |
+| Modulator bus and `rst_mod_n` from the clk_mod pin | 0.4 to 3.0 ns after the edge at the pin | met in func and capture at both corners: bus setup +2.534 ns, hold +0.075 ns, reset recovery +2.868 ns, removal +0.428 ns (worst of each) | `route-4`, `scripts/bus_timing` |
+| Throughput | at least 500 samples per 1000 cycles | 500 | `route-4` whole run, `signoff` goals (bench `test=workload`) |
+| Latency, pins to FIFO write | at most 72 clk_mod cycles | 48 (57 to m_axis) | `route-4` whole run, `signoff` goals (bench `test=workload`) |
+| Size | about 32,000 cells planned | 51,948 cells, buffers and ties aside; the planned size was corrected to 51,948 at 47 taps | `route-4`, `signoff` size; `synth-1`, `place-3` |
+| Outline | die area at most 2,815,200 um2 | die 4,092.00 x 687.96 um (2,815,132 um2), core 4,082.40 x 680.40 um, fixed in the flow settings | `route-4`, `signoff` goals and floorplan check |
+| Utilization | 52% at the start | 58.9% after placement, 62.3% routed (cells and macros over the core) | `route-4` |
+| Routing layers, supply | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | nothing above Metal5 (2.91 m of wire); routing, antenna and grid checks pass | `route-4`, `signoff` |
+| Static IR drop | 2% per rail | 0.087% (VDD), 0.093% (VSS) at 118.9 mW (workload, typical corner), fed at the TopMetal1 pins | `route-4`, `signoff` ir |
+| DRC, LVS | none | DRC clean (the kit's main, back-end and well decks, 590 rules; its extra decks left out, runs/drc-1.rst); LVS clean (341,870 instances, 65,412 nets) | `route-4`, `signoff` |
+| Equivalence, crossings, structure | proved, listed | equiv and rtl pass; crossings 13 of 13; structure 7 of 7 | `route-4`, `signoff` |
+| Gate-level bench | every run on both netlists | 18 of 18 | `route-4`, `signoff` gatesim |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | `make views`: 13 files, Liberty and SPEF for slow, fast and typical, each corner in a session of its own | `route-4` |
+| Clock controllers | two pulses per capture, none in shift | 20 captures, two pulses in each domain, on the RTL and on the final netlist | `route-4`, `make signoff` (`scripts/occ_pulse`) |
+| Scan | 16 chains, each in one domain | shift through all 16 chains passes on the final netlist (Q delay 0.1 ns) | `route-4`, `scripts/scan_shift` |
+| No unknown control output after reset | four-state simulation | 15,594 checks, 531 words, no X or Z | `route-4`, `make signoff` (`scripts/four_state`) |
+| Bench mutants | 85% of 30, 70% of 20 in control | 27 of 30; control 20 of 20 | `route-4` whole run, `signoff` mutants |
+| Coverage | 90% of lines and branches | lines 99.75%, branches 99.21% | `route-4` whole run, `signoff` coverage |
 
 At-speed capture runs with the functional uncertainties (0.225 ns clk_mod,
 0.3 ns hclk, 0.05 ns hold) in the same whole run. Its worst slack (ns) by
-capturing clock:
+capturing clock (recovery and removal: the worst of both resets):
 
 | Capture mode | Setup clk_mod | Setup hclk | Recovery | Hold clk_mod | Hold hclk | Removal |
 |---|---|---|---|---|---|---|
-| slow corner | +0.161 | +1.325 | **-0.390** | **-0.069** | +0.245 | +0.874 |
-| fast corner | +2.790 | +3.339 | +2.293 | **-0.063** | +0.040 | +0.353 |
+| slow corner | +0.121 | +1.380 | +0.828 | +0.265 | +0.390 | +0.874 |
+| fast corner | +2.808 | +3.328 | +2.799 | +0.083 | +0.123 | +0.355 |
 
-runs/route-3.rst gives the same for func and shift.
+runs/route-4.rst gives the same for func and shift.
 
 ## Using it
 
@@ -96,8 +96,9 @@ the project's scripts on the final design: the clock report, the
 pin-referenced modulator timing (`make bus-timing`), the pulse test and scan
 shift on the final netlist, the four-state run and the pulse test on the
 RTL. It fails unless the verdict is SIGNOFF PASS and every script passes.
-The flow takes about 2.5 hours on 8 threads, and the sign-off run another
-hour.
+The flow takes about 2.5 hours on 8 threads from synthesis (80 minutes from
+the clock tree stage on, runs/route-4.rst), and the sign-off run with the
+scripts beside it about 35 minutes on 10 jobs.
 
 Flow stages (`make synth`, `floorplan`, `place`, `cts`, `route`, `finish`)
 keep each stage's database under `build/flow`, with a stamp of the content
@@ -105,9 +106,9 @@ of its inputs beside it (`flow/stage_stamps.py`). A stage is redone when its
 inputs' content changes, and a fresh checkout with `build/` back runs no
 stage (runs/stamps-1.rst). For a build made before the stamps, `make
 flow-adopt` stamps the databases as built from the current inputs. `make eco`
-repairs the routed database as flow variant `eco`; it does not converge yet
-(runs/eco-1.rst), so `make signoff` does not run it. The other targets are
-listed by `make help`.
+repairs the routed database as flow variant `eco` (runs/eco-1.rst); it is
+not part of `make signoff`, and the released layout has no ECO. The other
+targets are listed by `make help`.
 
 Tools that the project needs, all used where they are installed:
 `signoff` (the sign-off command, configured in `signoff/lugworm_dec.toml`),
@@ -115,15 +116,18 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, OpenROAD, Verilator, Icarus
 Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK
 (`$PDK_ROOT/ihp-sg13g2`, with its SRAM macros).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit whose message begins "Release 1.0". Its layout is
-`route-3`, the best routed database, and it is **not signed off**: the
-release run (`signoff run --release`, runs/release-1.rst) ends SIGNOFF FAIL
-through slack alone, the recovery and hold misses listed below, with the
-other 29 checks passed and every figure equal to `runs/signoff.csv`. The
-hand-off views are written by `make views` from that database, and
+Release 1.1 is the commit whose message begins "Release 1.1". Its layout is
+`route-4`, signed off by the whole run above; its release run
+(`signoff run --release`) is recorded in runs/release-2.rst. The hand-off
+views are written by `make views` from that database, and
 doc/integration.rst describes them for chip integration.
+
+Release 1.0 (the commit whose message begins "Release 1.0") went out from
+`route-3`, the best routed database then, and was **not signed off**: its
+release run ended SIGNOFF FAIL through slack alone (runs/release-1.rst).
+Release 1.1 replaces it.
 
 ## Repository
 
@@ -149,34 +153,29 @@ test.
 
 ## Status
 
-Closed in `route-3`: the electrical limits after extraction (SRAM read data
-buffered at the macros, Metal5 estimated at its extracted capacitance), the
-outline as fixed numbers, the pin-referenced timing of the modulator bus and
-`rst_mod_n` (design review, row 9), the clock insertion and skew limits, the
-crossings, LVS, IR drop, equivalence, the gate-level bench, the latency
-figure measured to the FIFO write, and stages redone by content.
+Closed in `route-4`: slack in every mode at both corners (the `rst_mod_n`
+tree built balanced, so that recovery from the mean clock arrival and
+removal from the clk_mod pin both hold; the SRAM data inputs repaired with a
+hold margin sized to the measured estimate error), the clk_mod leg of the
+clock report. Closed in `route-3` and held in `route-4`: the electrical
+limits after extraction (SRAM read data buffered at the macros, Metal5
+estimated at its extracted capacitance), the outline as fixed numbers, the
+pin-referenced timing of the modulator bus and `rst_mod_n` (design review,
+row 9), the clock insertion and skew limits, the crossings, LVS, IR drop,
+equivalence, the gate-level bench, the latency figure measured to the FIFO
+write, and stages redone by content.
 
 Open (signoff/pending):
 
-- Recovery of `rst_mod_n` from the mean clock arrival misses by 0.36 ns
-  (func) and 0.39 ns (capture) at the slow corner. Hold repair for its
-  removal from the clk_mod pin put about 1.9 ns of delay cells at the root of
-  the reset tree, and the tree's arrivals span more than the 1.75 ns window
-  that both checks leave together. A balanced reset tree, or a root delay
-  sized to the removal slack alone (about 1.4 ns), would meet both.
-- Hold misses by 0.069 ns into one SRAM data input (`u_capture/sel_q[40]`
-  to `u_dly/g_bank[1]`), past the flow's 0.1 ns margin.
-- `make eco` no longer stops on DRT-1010 or reroutes the whole design. On
-  `route-3` it repairs the hold path (83 hold buffers, 6 buffers, 5 resized
-  cells) and its first route ends with 0 violations, now that new cells are
-  kept from under other nets' Metal2, but the antenna repair after it leaves
-  2 markers at a new diode, so it is not part of `make signoff`
-  (runs/eco-1.rst).
 - The kit's extra DRC decks extra0 and extra4 did not end within a session,
   so the whole run sets `[decks] extra_rules = false`; the other four ended
   clean (runs/drc-1.rst).
-- The clk_mod leg from the port to the clock controller's output takes
-  0.657 ns in capture mode at the slow corner, against its 0.65 ns budget.
+- `make eco` is not part of `make signoff`. It no longer stops on DRT-1010
+  or reroutes the whole design, and its route after antenna repair now ends
+  with 0 violations; runs/eco-1.rst gives its state on `route-3` and
+  `route-4`.
+- CI takes about 35 to 45 minutes, against an aim of 20; global placement
+  alone takes 17 to 36 minutes (runs/ci-1.rst).
 - Three of the 30 drawn mutants survive; each is argued below.
 
 Surviving mutants:
@@ -189,4 +188,3 @@ Surviving mutants:
 
 The use-count sum register without reset is killed by the held reset at the end of `test=reset_mod`: The reset_mod run ends with `rst_mod_n` pulsed in test mode, with `scan_en` high and `scan_clk` low, just after the clk_mod edge that sums a use-count set. Neither domain gets an edge during this reset, so a register without a reset keeps its value across it. If the use counts' summing flag (`summed`) had no reset, the set would be flagged valid after the release. It would then add an empty sample to the first calibration window, and the coefficients you read would no longer match the prediction. This test kills the mutant in which `summed` is never reset.
 
-The block is **not signed off**.
