@@ -135,6 +135,14 @@ that the stage reached does not give.
      - 0
      - 0 (main decks)
      - 1,107,849
+   * - `release-2 <release-2.rst>`_
+     - release run of release 1.1 on route-4, SIGNOFF PASS
+     - +0.121
+     - 0
+     - +0.078 (sign-off, fast corner)
+     - 0
+     - 0 (main decks)
+     - 1,103,605
    * - `stamps-1 <stamps-1.rst>`_
      - stages redone by content, on copies of route-2's databases
      - \-
