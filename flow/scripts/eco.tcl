@@ -246,6 +246,23 @@ lappend route_args -droute_end_iter 7
 # stops on a pin without access point (DRT-1231), which belongs to an
 # untouched cell beside a new one and is named only in the log. It can also
 # leave shorts against wires that it may not move, which the DRC report names.
+# Nets that join two pins or more and have no wire. The router rips up
+# wires of untouched nets beside its repairs, and an untouched net has no
+# guides to be routed again with: on route-3 the route after antenna repair
+# ended with 0 violations and 26 such nets.
+proc unrouted_nets {} {
+    set names {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
 proc route_eco {} {
     set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
     for {set round 1} {$round <= 3} {incr round} {
@@ -261,6 +278,8 @@ proc route_eco {} {
             set lines [lsearch -all -inline [split [read $channel] "\n"] "*srcs:*"]
             close $channel
             set reason "violations"
+        } elseif {[llength [set lines [unrouted_nets]]]} {
+            set reason "nets left without wire"
         } else {
             return
         }
@@ -284,6 +303,12 @@ proc route_eco {} {
             error "ECO: detailed route failed ($reason), and names no net to route again: $message"
         }
         reroute_nets $names
+        foreach name $names {
+            set net [$::block findNet $name]
+            if {![$net isSpecial] && ![llength [$net getGuides]]} {
+                error "ECO: net $name ($reason) has no guides to be routed again with"
+            }
+        }
         eco_step "round $round: $reason on [llength $names] nets, routing them again"
     }
     error "ECO: detailed route does not converge after [incr round -1] rounds"
