@@ -275,3 +275,67 @@ violation count was seen to fail on a log with a count left, on a log without
 a count and on a report with a violation. The placement check found cells
 under wires on both designs. The check for rerouted nets without guides was
 not seen to fail.
+
+Nets left without wire
+----------------------
+
+With every net that has a wire within 0.5 um of a new diode routed again
+(commit ``3347884``), the stage ran once more on ``route-3``. Its route
+after the antenna repair (8 diodes on 6 nets, 7 other nets) ended with 0
+violations, but the check after it found nets without wire, and the stage
+stopped. Saved and read again, that database had 26 nets of two pins or
+more without a wire and without guides, all of them untouched nets whose
+guides the stage had cleared (``u_pack`` nets, tie nets of SRAM inputs,
+two clock leaf nets and others near the repaired nets); before the first
+route each of them had its wire. The router rips up the wires of nets beside
+its repairs, and a net that has no guides is then not routed again, without
+a violation to show it. ``route_eco`` now treats a net of two pins or more
+without a wire like a violation: the net gets its guides back and is routed
+in the next round, and the stage stops with the net's name if it has none
+(commit ``0da4b50``).
+
+Result on route-4
+-----------------
+
+The stage ran on the routed database of ``route-4`` (the released layout)
+with four threads, from 23:46 to 01:05 UTC (79 minutes)::
+
+    ECO:    1 min: before: slow: 0 slew, 0 capacitance, 2 fanout violators, setup +0.121 ns, hold +0.104 ns
+    ECO:    1 min: before: fast: 0 slew, 0 capacitance, 2 fanout violators, setup +3.238 ns, hold -0.081 ns
+    [INFO RSZ-0039] Resized 2 instances.
+    [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
+    [INFO RSZ-0032] Inserted 88 hold buffers.
+    ECO:    2 min: placement pass 3: 0 of 91 new cells with a routed wire over a pin
+    ECO:    3 min: 259 nets to reroute (68 with a non-default rule), 64794 cells kept in place
+    ECO:    3 min: 8 untouched nets over 2 resized and 0 covered new cells to reroute
+    ECO:   24 min: detailed route done
+    ECO:   25 min: antenna round 1: 7 diodes on 6 nets, 11 other nets over them routed again
+    ECO:   46 min: round 1: nets left without wire on 14 nets, routing them again
+    ECO:   66 min: 1 antenna repair rounds
+    ECO:   66 min: detailed route ends with no violations
+    ECO:   66 min: 5_route.odb written
+    ECO:   68 min: after: slow: 6 slew, 0 capacitance, 0 fanout violators, setup +0.126 ns, hold +0.101 ns
+    ECO:   68 min: after: fast: 0 slew, 0 capacitance, 0 fanout violators, setup +3.221 ns, hold +0.102 ns
+
+The stage's own figures time the flow's constraints (``6_final.sdc``), which
+are stricter than sign-off's at the SRAM clock pins (0.2 ns of hold
+uncertainty) and hold the bus and reset from the ``clk_mod`` pin, with the
+repair margins of the flow; sign-off found hold met on ``route-4``
+(+0.078 ns). Routing converged: the first route ended with 0 violations,
+the route after the antenna repair with 0 violations and 14 nets without
+wire, and the next round routed those with 0 violations (47, 6, 2, 0).
+The flow's finish steps then wrote variant ``eco`` (``6_final.odb``,
+``6_final.gds``, netlist and SPEF): ``make eco`` converged on the released
+layout.
+
+The repair itself made the design worse at one place. Two of its hold
+buffers (``u_dly/hold23797`` and ``u_dly/hold23786``, ``sg13g2_dlygate4sd3_1``)
+each drive two buffers over a long wire, and after the route their outputs
+reach 1.22 ns and 1.08 ns of slew at the slow corner, over the 1 ns limit
+(6 pins). The repair timed the nets that it created without wire
+parasitics, because the session holds the SPEF of the base database only.
+A next attempt should estimate the new nets' wires before the repair
+(or repair the design again on the stage's own extraction after the
+route). Sign-off was not run on variant ``eco``, and the released layout
+(``route-4``) has no ECO.
+
