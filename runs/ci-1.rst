@@ -38,3 +38,14 @@ flow group alone is above it. Scan stitching spends its 3 minutes tracing
 each flop's clock through nets of thousands of pins, and a cache per net
 would save most of it; it was not changed, because it is an input of the
 placement stage of the routed design.
+
+A third dry run, of commit ``0da4b50`` (the flow of release 1.1), from a
+clean clone with an empty home folder, passed in 30 minutes (1,793 s), with
+one ECO run on four threads beside it. Its global placement took 19.1
+minutes, of which 2.8 for scan stitching; synthesis 2.0 and the floorplan
+2.4. Global placement spends most of its iterations in the routability
+mode, which ended six rounds without lowering the congestion estimate
+(1.09 to 1.11) on route-3's placement, and changing it would change the
+released placement, so it was not changed. CI stays above the 20-minute
+aim.
+

@@ -86,9 +86,9 @@ placed netlist. Global placement takes most of the time (17 to 21 minutes on
 an idle machine, 30 with other runs beside it), so CI should take about 28
 minutes on an idle machine; no idle dry run was made. Dry runs from a clean
 clone with an empty HOME took 45 and 40 minutes (commits `2f29b0e` and
-`5bb474a`, runs/ci-1.rst) on this machine with other flow and sign-off runs
-beside them. With the checks in series, the last
-landing's CI took 41 minutes.
+`5bb474a`) with other flow and sign-off runs beside them, and 30 minutes
+(commit `0da4b50`) with one ECO run beside it (runs/ci-1.rst). CI itself
+took 34 minutes (2,029 s) at the previous landing.
 
 `make signoff` builds from a clean checkout to GDS, writes the hand-off
 views (`make views`), and then runs the whole `signoff run --record` beside
@@ -174,7 +174,7 @@ Open (signoff/pending):
   or reroutes the whole design, and its route after antenna repair now ends
   with 0 violations; runs/eco-1.rst gives its state on `route-3` and
   `route-4`.
-- CI takes about 35 to 45 minutes, against an aim of 20; global placement
+- CI takes about 30 to 45 minutes, against an aim of 20; global placement
   alone takes 17 to 36 minutes (runs/ci-1.rst).
 - Three of the 30 drawn mutants survive; each is argued below.
 
