@@ -15,7 +15,8 @@ level, `lugworm_dec`, a 6:1 strip with seven SRAM macros along its long edges.
 
 The design is **signed off**. Its fourth layout (`route-4`, above), built by
 the committed flow and judged by one whole `signoff run --record` that
-`make signoff` ran from a clean checkout (`runs/signoff.csv`), ends SIGNOFF
+`make signoff` ran from a clean clone with `build/` back, every flow stage
+kept by its content stamp (`runs/signoff.csv`), ends SIGNOFF
 PASS in `func`, `shift` and `capture` at the slow and fast corners, and the
 project's own scripts pass on the same layout. Open items stay listed in
 signoff/pending: the kit's two extra DRC decks that do not end within a
