@@ -339,3 +339,58 @@ A next attempt should estimate the new nets' wires before the repair
 route). Sign-off was not run on variant ``eco``, and the released layout
 (``route-4``) has no ECO.
 
+Delay cells that drive a long wire
+----------------------------------
+
+The stage now gives a new delay cell a ``sg13g2_buf_4`` after it when its
+loads span more than 500 um (the flow's own delay cells on ``route-4`` drive
+up to 460 um within the limits), so that the buffer drives the wire. It ran
+again on ``route-4`` with four threads, from 00:59 UTC, 67 minutes to
+``5_route.odb`` (a CI dry run beside it)::
+
+    ECO:    2 min: repair done, 2 delay cells with loads over 500 um given a buffer
+    ECO:    2 min: placement pass 3: 0 of 93 new cells with a routed wire over a pin
+    ECO:    2 min: 261 nets to reroute (68 with a non-default rule), 64794 cells kept in place
+    ECO:   21 min: detailed route done
+    ECO:   22 min: antenna round 1: 10 diodes on 6 nets, 13 other nets over them routed again
+    ECO:   44 min: round 1: nets left without wire on 15 nets, routing them again
+    ECO:   67 min: detailed route ends with no violations
+    ECO:   69 min: after: slow: 0 slew, 0 capacitance, 0 fanout violators, setup +0.128 ns, hold +0.101 ns
+    ECO:   69 min: after: fast: 0 slew, 0 capacitance, 0 fanout violators, setup +3.221 ns, hold +0.102 ns
+
+The router's counts: first route 893, 59, 44, 4, 3, 3, 0; after the antenna
+repair 143, 6, 9, 0, with 15 nets left without wire; their round 91, 5, 2,
+0. The repair met every figure of the stage's own check (the flow's
+constraints, with its margins) on the stage's own extraction of the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (stage's extraction, flow constraints)
+     - route-4 before
+     - after the ECO
+   * - Slew, capacitance, fanout violators, slow
+     - 0, 0, 2
+     - 0, 0, 0
+   * - Worst setup, slow / fast (ns)
+     - +0.121 / +3.238
+     - +0.128 / +3.221
+   * - Worst hold, slow / fast (ns)
+     - +0.104 / -0.081
+     - +0.101 / +0.102
+   * - Router violations
+     - 0
+     - 0
+
+The finish steps then wrote variant ``eco`` (``6_final.odb``,
+``6_final.gds``, netlist and SPEF) at 02:20 UTC, 81 minutes after the
+start: the stage converges on the released layout and leaves nothing over
+the limits that it checks.
+
+Not run: sign-off on variant ``eco``. The stage is not part of
+``make signoff``, and the released layout (``route-4``) has no ECO: sign-off
+passed it as routed. The stage's checks for nets without guides and for
+nets left without wire were seen to act: the stop named 26 nets on
+``route-3``, and the rounds routed 14 and 15 nets again on ``route-4``. The
+stop on a net without guides to route it with was not seen.
+

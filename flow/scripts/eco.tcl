@@ -82,7 +82,51 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 log_cmd global_route -start_incremental
 repair_design_helper
 repair_timing_helper
-eco_step "repair done"
+
+# The repair times the nets that it creates without wire parasitics, since
+# the session holds the base database's SPEF only. On route-4 it split two
+# write-address nets with a delay cell that then drove two loads 900 um
+# apart, at 1.22 ns of slew after the route. A new delay cell whose loads
+# span more than 500 um (the flow's own delay cells drive up to 460 um within
+# the limits on route-4) gets a buffer after it, which drives the wire.
+set drive_master [[ord::get_db] findMaster sg13g2_buf_4]
+set driven 0
+foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]] || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    set box [$inst getBBox]
+    set x0 [$box xMin]; set x1 [$box xMax]; set y0 [$box yMin]; set y1 [$box yMax]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            set b [$iterm getBBox]
+            set x0 [expr {min($x0, [$b xMin])}]; set x1 [expr {max($x1, [$b xMax])}]
+            set y0 [expr {min($y0, [$b yMin])}]; set y1 [expr {max($y1, [$b yMax])}]
+        }
+    }
+    if {($x1 - $x0) + ($y1 - $y0) <= 500 * [$block getDbUnitsPerMicron]} {
+        continue
+    }
+    set name [$inst getName]_drive
+    set buffer [odb::dbInst_create $block $drive_master $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    if {$buffer eq "NULL" || $out eq "NULL"} {
+        error "ECO: cannot create $name"
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr driven
+}
+eco_step "repair done, $driven delay cells with loads over 500 um given a buffer"
 
 # Legalise only new and resized cells, so that routed cells keep their wires
 set locked {}

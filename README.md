@@ -18,10 +18,11 @@ the committed flow and judged by one whole `signoff run --record` that
 `make signoff` ran from a clean clone with `build/` back, every flow stage
 kept by its content stamp (`runs/signoff.csv`), ends SIGNOFF
 PASS in `func`, `shift` and `capture` at the slow and fast corners, and the
-project's own scripts pass on the same layout. Open items stay listed in
+project's own scripts pass on the same layout. One item stays listed in
 signoff/pending: the kit's two extra DRC decks that do not end within a
-session (left out by the configuration, with its reason), and the
-routed-design ECO stage, which is not part of the released flow.
+session (left out by the configuration, with its reason). The routed-design
+ECO stage (`make eco`) converges on this layout, but is not part of the
+released flow, and the released layout has no ECO.
 runs/route-4.rst gives the run; runs/route-3.rst the classes before it.
 
 ## Targets and results
@@ -107,8 +108,9 @@ of its inputs beside it (`flow/stage_stamps.py`). A stage is redone when its
 inputs' content changes, and a fresh checkout with `build/` back runs no
 stage (runs/stamps-1.rst). For a build made before the stamps, `make
 flow-adopt` stamps the databases as built from the current inputs. `make eco`
-repairs the routed database as flow variant `eco` (runs/eco-1.rst); it is
-not part of `make signoff`, and the released layout has no ECO. The other
+repairs the routed database as flow variant `eco` and converges on `route-4`
+(runs/eco-1.rst); it is not part of `make signoff`, and the released layout
+has no ECO. The other
 targets are listed by `make help`.
 
 Tools that the project needs, all used where they are installed:
@@ -158,7 +160,9 @@ Closed in `route-4`: slack in every mode at both corners (the `rst_mod_n`
 tree built balanced, so that recovery from the mean clock arrival and
 removal from the clk_mod pin both hold; the SRAM data inputs repaired with a
 hold margin sized to the measured estimate error), the clk_mod leg of the
-clock report. Closed in `route-3` and held in `route-4`: the electrical
+clock report, and the routed-design ECO stage: on `route-4` `make eco`
+repairs, routes to 0 violations and writes variant `eco` with every figure
+of its own check met (runs/eco-1.rst; sign-off was not run on that variant). Closed in `route-3` and held in `route-4`: the electrical
 limits after extraction (SRAM read data buffered at the macros, Metal5
 estimated at its extracted capacitance), the outline as fixed numbers, the
 pin-referenced timing of the modulator bus and `rst_mod_n` (design review,
@@ -171,10 +175,6 @@ Open (signoff/pending):
 - The kit's extra DRC decks extra0 and extra4 did not end within a session,
   so the whole run sets `[decks] extra_rules = false`; the other four ended
   clean (runs/drc-1.rst).
-- `make eco` is not part of `make signoff`. It no longer stops on DRT-1010
-  or reroutes the whole design, and its route after antenna repair now ends
-  with 0 violations; runs/eco-1.rst gives its state on `route-3` and
-  `route-4`.
 - CI takes about 30 to 45 minutes, against an aim of 20; global placement
   alone takes 17 to 36 minutes (runs/ci-1.rst).
 - Three of the 30 drawn mutants survive; each is argued below.
