@@ -104,12 +104,12 @@ that the stage reached does not give.
      - 0 (router and sign-off main decks); extra decks left out
      - 1,103,605
    * - `eco-1 <eco-1.rst>`_
-     - routed-design ECO on route-2's and route-3's databases
+     - routed-design ECO on route-2's, route-3's and route-4's databases; converges on route-4
+     - +0.128 (stage's own extraction)
      - \-
+     - +0.101 (stage's own extraction)
      - \-
-     - \-
-     - \-
-     - 38 (route-2); 0, then 2 after antenna repair (route-3); not converged
+     - 38 (route-2); 0, then 2 after antenna repair (route-3); 0 (route-4)
      - \-
    * - `drc-1 <drc-1.rst>`_
      - the kit's extra DRC decks on route-2's GDS
