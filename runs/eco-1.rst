@@ -280,10 +280,12 @@ Nets left without wire
 ----------------------
 
 With every net that has a wire within 0.5 um of a new diode routed again
-(commit ``3347884``), the stage ran once more on ``route-3``. Its route
-after the antenna repair (8 diodes on 6 nets, 7 other nets) ended with 0
-violations, but the check after it found nets without wire, and the stage
-stopped. Saved and read again, that database had 26 nets of two pins or
+(commit ``3347884``), the stage ran twice more on ``route-3``, 48 and 52
+minutes each on four threads. In both, its route after the antenna repair
+(8 diodes on 6 nets, 7 other nets) ended with 0 violations, but the check
+after it found nets without wire, and the stage stopped. The first run did
+not name them; the second named them and saved its database. Read again,
+that database had 26 nets of two pins or
 more without a wire and without guides, all of them untouched nets whose
 guides the stage had cleared (``u_pack`` nets, tie nets of SRAM inputs,
 two clock leaf nets and others near the repaired nets); before the first

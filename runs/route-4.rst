@@ -72,6 +72,15 @@ centre of its sinks). Every sink is then five stages from the port buffer.
      - 3 ``sg13g2_dlygate4sd3_1`` and one ``sg13g2_buf_2``
      - 2 ``sg13g2_dlygate4sd3_1`` (1.26 ns extracted)
 
+Before the flow ran, a session of its own took route-3's ``4_1_balanced.odb``
+(after the tree, before hold repair), rebuilt the ``rst_mod_n`` tree with the
+script and timed it with placement estimates at the slow corner: the sinks
+arrived 1.75 to 2.04 ns after the port (0.29 ns spread), and removal from
+the pin missed by 0.325 ns, which repair adds at the root. That probe
+decided the fix. A second probe on the same database, at the fast corner,
+showed the tree.sdc line moving the failing SRAM input from +0.099 to
+-0.051 ns in the flow's view, so that repair takes it.
+
 The estimate lines are the flow's (``FLW-0967`` in the tree stage's log);
 the extracted lines were read in a session of their own from the routed
 database with the slow SPEF of ``make views`` (late rising arrival at the

@@ -121,13 +121,13 @@ Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK
 
 ## Releases
 
-Release 1.1 is the commit whose message begins "Release 1.1". Its layout is
+Release 1.1 is commit `7937472`, whose message begins "Release 1.1". Its layout is
 `route-4`, signed off by the whole run above; its release run
 (`signoff run --release`) is recorded in runs/release-2.rst. The hand-off
 views are written by `make views` from that database, and
 doc/integration.rst describes them for chip integration.
 
-Release 1.0 (the commit whose message begins "Release 1.0") went out from
+Release 1.0 (commit `82af26d`, whose message begins "Release 1.0") went out from
 `route-3`, the best routed database then, and was **not signed off**: its
 release run ended SIGNOFF FAIL through slack alone (runs/release-1.rst).
 Release 1.1 replaces it.
@@ -156,28 +156,41 @@ test.
 
 ## Status
 
-Closed in `route-4`: slack in every mode at both corners (the `rst_mod_n`
-tree built balanced, so that recovery from the mean clock arrival and
-removal from the clk_mod pin both hold; the SRAM data inputs repaired with a
-hold margin sized to the measured estimate error), the clk_mod leg of the
-clock report, and the routed-design ECO stage: on `route-4` `make eco`
-repairs, routes to 0 violations and writes variant `eco` with every figure
-of its own check met (runs/eco-1.rst; sign-off was not run on that variant). Closed in `route-3` and held in `route-4`: the electrical
-limits after extraction (SRAM read data buffered at the macros, Metal5
-estimated at its extracted capacitance), the outline as fixed numbers, the
-pin-referenced timing of the modulator bus and `rst_mod_n` (design review,
-row 9), the clock insertion and skew limits, the crossings, LVS, IR drop,
-equivalence, the gate-level bench, the latency figure measured to the FIFO
-write, and stages redone by content.
+Closed in `route-4` (flow of commit `97de6c1`, whole run and scripts from
+`make signoff` at commit `3347884`, runs/route-4.rst):
 
-Open (signoff/pending):
+- Slack in every mode at both corners. The `rst_mod_n` tree is built
+  balanced, so recovery from the mean clock arrival (+0.828 ns, capture,
+  slow; route-3 -0.390) and removal from the clk_mod pin (+0.428 ns,
+  `scripts/bus_timing`) both hold. The SRAM data inputs are repaired with a
+  hold margin sized to the measured estimate error (+0.319 / +0.090 ns;
+  route-3 -0.069 / -0.063).
+- The clk_mod leg of the clock report: 0.608 ns in capture at the slow
+  corner against 0.65 ns (route-3: 0.657).
+- The routed-design ECO stage: on `route-4`, `make eco` with the scripts of
+  commit `e3e0049` repairs, routes to 0 violations and writes variant `eco`;
+  its own extraction of the result has 0 slew, capacitance and fanout
+  violators, setup +0.128 ns and hold +0.101 ns with the flow's constraints
+  (runs/eco-1.rst). Sign-off was not run on that variant.
 
-- The kit's extra DRC decks extra0 and extra4 did not end within a session,
-  so the whole run sets `[decks] extra_rules = false`; the other four ended
-  clean (runs/drc-1.rst).
-- CI takes about 30 to 45 minutes, against an aim of 20; global placement
-  alone takes 17 to 36 minutes (runs/ci-1.rst).
-- Three of the 30 drawn mutants survive; each is argued below.
+Closed in `route-3` and held in `route-4` (same runs): the electrical limits
+after extraction (0 pins over; route-2: 23 slew and 9 capacitance pins), the
+outline as fixed numbers, the pin-referenced timing of the modulator bus and
+`rst_mod_n` (design review, row 9), the clock insertion and skew limits, the
+crossings (13 of 13), LVS, IR drop (0.093% at worst), equivalence, the
+gate-level bench (18 of 18), the latency figure measured to the FIFO write
+(48 cycles), and stages redone by content (runs/stamps-1.rst).
+
+Open (each a row of signoff/pending with its figure):
+
+- The kit's extra DRC decks extra0 and extra4 did not end within 4 hours
+  (route-2's GDS, runs/drc-1.rst), so the whole run sets
+  `[decks] extra_rules = false`; the other four ended clean on route-2. No
+  extra deck was run on route-4's GDS.
+- CI took 30 minutes (1,793 s) in a dry run of commit `0da4b50`, against an
+  aim of 20; global placement took 19 of them (runs/ci-1.rst).
+- Three of the 30 drawn mutants survive (27 of 30 caught, above the 85%
+  bar; route-4 whole run, commit `3347884`); each is argued below.
 
 Surviving mutants:
 
