@@ -14,7 +14,7 @@ usage() {
 usage: scripts/occ_pulse/run.sh [options] [file.v ...]
   --mod-probe PATH   clk_mod controller output (default dut.u_occ_mod.clk_out)
   --h-probe PATH     hclk controller output (default dut.u_occ_h.clk_out)
-  --tolerance NS     allowed shortfall on pulse width and spacing (default 0)
+  --tolerance NS     allowed error on pulse start, width and spacing (default 0)
   --captures N       number of shift and capture cycles (default 20)
   --seed N           seed for the capture phases (default 1)
   --q-delay NS       flop output delay in a copy of the kit cell models, for a
