@@ -19,6 +19,8 @@ help:
 	@echo "make flow-adopt  stamp the databases in build/flow as built from the current inputs (once, for a build made before the stamps)"
 	@echo "make signoff     flow to GDS, views, the sign-off command and the final-netlist scripts"
 	@echo "make bus-timing  modulator bus and rst_mod_n from the clk_mod pin on the final database"
+	@echo "make eco-drops   release 1.2: the DROPS clear ECO on the routed database (variant drops)"
+	@echo "make eco-bench | eco-function | eco-views   checks and views of the release 1.2 ECO"
 
 # Reference model
 reference:
@@ -46,6 +48,7 @@ function:
 
 include flow/flow.mk
 include flow/eco.mk
+include flow/eco_drops.mk
 include flow/views.mk
 
 # Early constraint check on the globally placed database
@@ -135,7 +138,7 @@ ci:
 	if [ $$status != 0 ]; then echo "CI: failed"; exit 1; fi
 	@echo "CI checks done"
 
-ci-function: reference function occ-test four-state
+ci-function: reference function occ-test four-state eco-bench
 
 ci-layout: ci-flow early scan-shift
 

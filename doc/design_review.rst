@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed twice by working concrete cases through it. Rows 1
 to 8 come from the first review and rows 9 to 13 from the second, and every
-fix is part of the specification.
+fix is part of the specification. Rows 14 to 25 come from the review of the
+release 1.2 change (a STATUS write clears DROPS), which was reviewed from
+the requirements, the specification and the plan of the change before its
+RTL patch was written.
 
 .. list-table::
    :header-rows: 1
@@ -145,9 +148,107 @@ fix is part of the specification.
        ``u_occ_mod``, and the capture protocol gives the order.
      - ``scripts/occ_pulse``, ``test=capture``
 
-Rows 3, 5 and 9 are covered by later runs: the final-netlist run of
-``scripts/occ_pulse``, ``scripts/clock_report.tcl`` on the planned clock
-tree, and sign-off timing with a built tree, none of which has run yet. They stay open until those runs pass. Row 8 is
-closed by the first synthesis (``runs/synth-1.rst``), which counted 54,135
-cells against 32,000 at 63 taps and set ``HB2_TAPS`` to 47, and by the second,
-at 47 taps, whose 51,948 cells are the corrected planned size.
+   * - 14
+     - A short ``hresetn`` pulse clears the request toggle to 0 while the
+       clk_mod side still holds 1 in its synchroniser. If the clk_mod copy
+       of ``hresetn`` misses the pulse, or rises again before the
+       synchroniser has shed the old 1, the old request meets an
+       acknowledge held at 0 and DROPS is cleared without a write.
+     - high
+     - No change. ``reset_sync`` catches an assertion of any width
+       asynchronously and takes two clk_mod edges to release it, so its
+       copy is low for at least two cycles, from no later than the edge at
+       which the three-stage request synchroniser can change. The request
+       has reached 0 before the copy rises. The argument is written in
+       Clearing DROPS. In test mode the copies pass the raw resets, and the
+       state comes from the scan load, so the outcome is defined only in
+       mission mode.
+     - ``test=drops_clear`` (``hresetn`` pulses with DROPS non-zero),
+       ``test=reset_h``
+   * - 15
+     - The outcome of ``hresetn`` against a clear in flight was stated by
+       internal events that a testbench cannot see.
+     - medium
+     - Resets table: carried out when ``hresetn`` falls 4 clk_mod cycles
+       plus 1 hclk cycle or more after the end of the data phase, either
+       outcome earlier, and a pending write is lost.
+     - ``test=reset_h``
+   * - 16
+     - A STATUS write while a clear is in flight can be seen later than the
+       stated bound, which held only for an idle crossing.
+     - medium
+     - One bound from any STATUS write with both domains running: 25
+       clk_mod cycles plus 21 hclk cycles.
+     - ``test=drops_clear`` (back-to-back STATUS writes)
+   * - 17
+     - After ``hresetn``, STATUS can read 0, then the old count, then the
+       cleared count.
+     - medium
+     - Stated as allowed in the Resets table.
+     - ``test=reset_h``
+   * - 18
+     - The clear cycle is not visible at the ports, so with a drop every 8
+       clk_mod cycles DROPS can read k or k+1.
+     - medium
+     - Testbench rule in Clearing DROPS: find the one clear cycle in the
+       window that matches the words missing from the stream.
+     - ``test=drops_clear``
+   * - 19
+     - The interface still answered a STATUS write with ERROR, said that a
+       read after a write returns the new value, and gave the old ID.
+     - medium
+     - Registers table, AHB table, ERROR rule, DROPS definition and the
+       write-then-read row changed.
+     - ``test=ahb``
+   * - 20
+     - The new paths of the clear (request to clk_mod, acknowledge to hclk)
+       were not in the crossing table or the constraints.
+     - medium
+     - Both use the ``sync_2ff`` wrapper with three stages, are bounded by
+       the launching clock's period like every path between the domains,
+       and are listed in the crossing table and the release 1.2 sign-off
+       configuration.
+     - sign-off crossings and timing on the ECO layout
+   * - 21
+     - The first clear cycle was given as 3 to 5 clk_mod cycles after the
+       data phase, which a 10 ns crossing path can exceed.
+     - low
+     - Between 3 clk_mod cycles and 4 clk_mod cycles plus 1 hclk cycle.
+     - ``test=drops_clear``
+   * - 22
+     - The scan handling of the new flops was not stated.
+     - medium
+     - Each new flop is a scan flop on a chain of its own domain, ahead of
+       the nearest scan flop that is no synchroniser stage. The chains and
+       their lengths are in ``runs/eco-2.rst`` and the capture protocol.
+     - ``scripts/scan_shift`` on the ECO layout
+   * - 23
+     - In test mode the hclk copy of ``rst_mod_n`` follows the raw reset,
+       so a STATUS write right after ``hresetn`` is sent at once.
+     - low
+     - Stated in Clearing DROPS: the outcome is defined only in mission
+       mode.
+     - none needed
+   * - 24
+     - The plan said that every accepted STATUS write is followed by a
+       clear, and that DROPS reads 0 during ``rst_mod_n``, against its own
+       rows and the Resets table. It gave no reason for accepting a STATUS
+       write during ``rst_mod_n``.
+     - low
+     - Reworded, and the reason written in the Resets section.
+     - none needed
+   * - 25
+     - Outcomes missing: ``rst_mod_n`` against a clear in flight, both
+       resets released in either order, a STATUS write against a settings
+       write, a STATUS read right after a STATUS write.
+     - medium
+     - Rows added to the Resets table and Requests that meet.
+     - ``test=reset_mod``, ``test=reset_h``, ``test=drops_clear``
+
+Rows 3, 5 and 9 are covered by runs on the routed design: the final-netlist
+run of ``scripts/occ_pulse``, ``scripts/clock_report.tcl`` on the built
+clock tree, and sign-off timing, which all passed on route-4
+(``runs/route-4.rst``). Row 8 is closed by the first synthesis
+(``runs/synth-1.rst``), which counted 54,135 cells against 32,000 at 63
+taps and set ``HB2_TAPS`` to 47, and by the second, at 47 taps, whose 51,948
+cells are the corrected planned size.

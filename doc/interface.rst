@@ -249,8 +249,8 @@ as 0, and writes to them are ignored.
      - RO
      - 31:0
      - ID
-     - 0x4C57_0001
-     - identifies the block
+     - 0x4C57_0002
+     - identifies the block and its revision (0x4C57_0001 in release 1.1)
    * - 0x004
      - CTRL
      - RW
@@ -277,7 +277,7 @@ as 0, and writes to them are ignored.
        4 and above 20 as 20
    * - 0x010
      - STATUS
-     - RO
+     - RO, a write clears DROPS
      - 0
      - LOCKED
      - 0
@@ -295,7 +295,8 @@ as 0, and writes to them are ignored.
      - 15:8
      - DROPS
      - 0
-     - words dropped because the FIFO was full, saturating
+     - words dropped because the FIFO was full since the last clear,
+       saturating
    * -
      -
      -
@@ -314,7 +315,9 @@ as 0, and writes to them are ignored.
 Reads return the stored value, so a clamped write reads back clamped (a
 write of 0 to DELAY reads 1). CTRL, DELAY and WINDOW are used on the
 clk_mod side, and STATUS and COEF are a snapshot taken there (see
-Crossings).
+Crossings). A write to STATUS ignores ``ahb_hwdata`` and clears DROPS on
+the clk_mod side (see Clearing DROPS). Release 1.1 answers a STATUS write
+with ERROR.
 
 
 AHB-Lite protocol
@@ -336,6 +339,9 @@ above are supported.
    * - write to CTRL, DELAY or WINDOW
      - one cycle, OKAY, the register takes ``ahb_hwdata`` at the end of the
        data phase
+   * - write to STATUS
+     - one cycle, OKAY, ``ahb_hwdata`` ignored, a clear of DROPS is sent at
+       the end of the data phase
    * - read of any register in the map
      - two cycles, ``ahb_hreadyout`` 0 then 1, OKAY, ``ahb_hrdata`` valid in
        the second cycle
@@ -344,7 +350,7 @@ above are supported.
 
 A transfer gets ERROR when ``ahb_hsize`` is not 2, when ``ahb_haddr[1:0]``
 is not 0, when the offset is not in the map (0x014 to 0x03C, 0x080 to
-0xFFF), or when it writes ID, STATUS or COEF. The ERROR response is
+0xFFF), or when it writes ID or COEF. The ERROR response is
 ``ahb_hresp`` 1 with ``ahb_hreadyout`` 0 in the first cycle, then
 ``ahb_hresp`` 1 with ``ahb_hreadyout`` 1. ``ahb_hresp`` is 0 in every other
 cycle. ``ahb_hreadyout`` is 1 whenever no data phase of this slave is
@@ -365,6 +371,48 @@ plus 16 hclk cycles.
 A new DELAY is used from the cycle it arrives, also inside an open window.
 A new WINDOW is read at the start of the next window. CAL_EN is described
 below.
+
+
+Clearing DROPS
+--------------
+
+DROPS is counted on the clk_mod side, and a STATUS write clears it there.
+The clear is sent to the clk_mod side as a request with an acknowledge, so
+one request is in flight at a time. In the clk_mod cycle in which a request
+arrives (the clear cycle) the count restarts, and a drop in that cycle is
+the first of the new count. The words missing from the stream after the
+clear cycle, that cycle included, are then exactly the new DROPS until it
+saturates at 255.
+
+With both domains out of reset and no request in flight, the clear cycle
+ends between 3 clk_mod cycles and 4 clk_mod cycles plus 1 hclk cycle after
+the end of the write's data phase, at any ratio of the two clocks. A STATUS
+write that comes while a request is in flight is held as pending and sent
+when the acknowledge returns, so a clear always follows the last write.
+Several pending writes share one clear.
+
+A reset of either side clears that side's toggle register. The request
+and acknowledge synchronisers have three stages and the reset copies two,
+and a copy catches an assertion of any width and stays low for at least two
+cycles of its clock. Each side is therefore flushed before a toggle that a
+reset cleared can arrive, and no clear is made without a STATUS write.
+
+The snapshot taken in the clear cycle holds the count from before the
+clear, and the next snapshot holds the new count. A STATUS read accepted
+25 clk_mod cycles plus 21 hclk cycles or more after the end of a STATUS
+write's data phase shows a count that starts at a clear cycle after that
+write. An earlier read, including a read in the transfer right after the
+write, can still show the old count.
+
+The clear cycle is not visible at the ports. When the FIFO is full and a
+word is dropped every 8 clk_mod cycles, a drop slot can fall inside the
+window of the clear cycle, and DROPS then reads k or k+1. A testbench
+should find the one clear cycle in the window for which the new count
+matches the words missing from the stream.
+
+In test mode (``test_mode`` high) the reset copies pass the raw resets and
+the clear follows the state loaded by the scan chains. Its outcome is
+defined only in mission mode.
 
 
 Calibration as seen at the ports
@@ -431,6 +479,36 @@ and the two can be released in either order.
      - read 0 until the first refresh after release
      - may read the values from before the reset until the first refresh
        after release, then the reset values
+   * - DROPS on the clk_mod side
+     - keeps counting
+     - cleared to 0
+   * - STATUS write while low
+     - not accepted, as every transfer
+     - accepted, OKAY, held as pending, and sent once the release reaches
+       the hclk side. It then clears a count that is still 0, because the
+       FIFO was emptied and needs 256 words before it drops one.
+   * - STATUS write in the first cycle after release
+     - accepted, OKAY, held as pending until the hclk copy of ``rst_mod_n``
+       leaves its reset hold (15 hclk cycles), then sent, so the read bound
+       of Clearing DROPS counts from the 16th hclk cycle after release.
+       STATUS can read 0, then the old count, then the cleared count.
+     - accepted, OKAY, held as pending until the release reaches the hclk
+       side (at most 5 hclk cycles), then sent. It clears a count that is
+       still 0.
+   * - clear pending or in flight when the reset is asserted
+     - a pending write is lost. A request in flight is carried out when
+       ``hresetn`` falls 4 clk_mod cycles plus 1 hclk cycle or more after
+       the end of the write's data phase, and may be lost when it falls
+       earlier. DROPS then keeps its count.
+     - a request in flight is lost and a pending write is kept and sent
+       after release. DROPS is 0 either way.
+
+A STATUS write is accepted while ``rst_mod_n`` is low because the pending
+clear is held in a register of the hclk side, as a CTRL write is held in
+the register file. With both resets asserted, a STATUS write in the first
+hclk cycle after the later release is accepted, held as pending and sent
+once both reset copies have left their hold. It clears a count that is
+still 0.
 
 After either reset, every word that reaches ``m_axis_tdata`` is a whole word
 of the current lock's sequence, in order, and no word from before the reset
@@ -447,7 +525,18 @@ Requests that meet
    * - Case
      - Outcome
    * - AHB write, then a read of the same register in the next transfer
-     - the read returns the new value
+     - the read returns the new value. STATUS is the exception: the read
+       can return the old DROPS (see Clearing DROPS).
+   * - STATUS write while an earlier clear is in flight
+     - held as pending and sent when the acknowledge returns
+   * - a drop in the clear cycle
+     - counted as the first drop of the new count
+   * - a clear cycle that is also a snapshot cycle
+     - the snapshot holds the count from before the clear, and the next one
+       holds the new count
+   * - STATUS write against a CTRL, DELAY or WINDOW write or a settings
+       transfer in progress
+     - independent paths, the order is free
    * - AHB read, then a write of the same register
      - the read returns the old value
    * - a setting written while ``cfg_sync`` sends the previous one

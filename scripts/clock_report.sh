@@ -2,7 +2,7 @@
 # Clock tree report in every mode at both corners
 
 cd "$(dirname "$0")/.."
-log_dir=build/clock_report
+log_dir=${LUGWORM_CLOCK_REPORT_DIR:-build/clock_report}
 mkdir -p "$log_dir"
 passed=0
 failed=0
