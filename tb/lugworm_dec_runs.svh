@@ -944,6 +944,25 @@
   logic [63:0] cap_data;
   // Vector held over each capture since rst_mod_n was released
   logic [127:0] capture_vectors [$];
+  logic [127:0] held_sel = '0;
+  bit swap_sel = 1'b0;
+
+  // Change mod_sel between the clk_mod edges on purpose: the held vector is on
+  // the bus at each rising edge and its inverse at each falling edge, so a
+  // capture pulse that starts on the wrong edge takes a different vector.
+  always @(posedge clk_mod) begin
+    if (swap_sel) begin
+      #1.0;
+      mod_sel = ~held_sel;
+    end
+  end
+
+  always @(negedge clk_mod) begin
+    if (swap_sel) begin
+      #1.0;
+      mod_sel = held_sel;
+    end
+  end
 
   function automatic void sample_ports(output logic ready, output logic resp, output logic [31:0] rdata,
                                        output logic valid, output logic [63:0] data);
@@ -972,7 +991,7 @@
     ahb_hwdata = wdata;
     ahb_hsize = 3'd2;
     mod_frame = frame;
-    if (rst_mod_n) capture_vectors.push_back(mod_sel);
+    if (rst_mod_n) capture_vectors.push_back(swap_sel ? held_sel : mod_sel);
 
     // Lower scan_en at a phase that moves against both clocks
     phase_state = phase_state ^ (phase_state << 13);
@@ -1191,8 +1210,10 @@
     first_word = -1;
     held_valid = 1'b0;
     m_axis_tready = 1'b0;
+    swap_sel = 1'b1;
     for (int k = 0; k < DATAPATH_CAPTURES; k++) begin
-      mod_sel = {noise(), noise(), noise(), noise()};
+      held_sel = {noise(), noise(), noise(), noise()};
+      mod_sel = held_sel;
       m_axis_tready = held_valid;
       capture_read(REG_STATUS, status, k == DATAPATH_STROBE);
       if (m_axis_tready) words.push_back(held_data);
@@ -1204,6 +1225,7 @@
       if (k > DATAPATH_STROBE + STATUS_CAPTURES && status[15:0] !== 16'h0001)
         fail($sformatf("capture %0d: STATUS 0x%08h, expected LOCKED and no drops", capture_count, status));
     end
+    swap_sel = 1'b0;
     m_axis_tready = 1'b0;
 
     // Two cycles of each captured vector through the reference chain
