@@ -157,3 +157,11 @@ signoff-eco:
 	if [ "$$status" != 0 ] || [ "$$verdict" != "SIGNOFF PASS" ]; then failed="signoff$$failed"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff-eco: failed or open: $$failed"; exit 1; fi; \
 	echo "make signoff-eco: every step passed"
+
+# The frozen table of the sign-off configuration, from the ECO's patch
+# report. Run it after a change of the patch and commit the result.
+DROPS_FROZEN = signoff/lugworm_dec_eco.frozen.toml
+.PHONY: eco-frozen
+eco-frozen: $(DROPS_FINAL)
+	$(PYTHON) flow/scripts/eco_frozen.py $(FLOW_WORK)/reports/ihp-sg13g2/lugworm_dec/drops/5_4_eco_patch.txt \
+		$(DROPS_FROZEN) --start build/flow/results/ihp-sg13g2/lugworm_dec/base/6_final.odb
