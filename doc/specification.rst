@@ -374,6 +374,9 @@ across the domains.
    * - ``stat_sync``
      - clk_mod to hclk
      - handshake, status and coefficient snapshot
+   * - ``stat_sync`` DROPS clear (release 1.2)
+     - hclk to clk_mod, acknowledge back
+     - toggle request with acknowledge, three-flop synchronisers each way
    * - ``async_fifo`` pointers
      - both ways
      - Gray code, three-flop synchronisers
@@ -750,6 +753,10 @@ not from the RTL. It runs once for each test below.
    * - ``test=backpressure``
      - random ``m_axis_tready``, FIFO full, drops counted, no word lost or
        repeated otherwise
+   * - ``test=drops_clear`` (release 1.2)
+     - DROPS cleared by STATUS writes in mid-traffic and counted against
+       the words missing from the stream, a clear against a drop,
+       back-to-back writes, the read bound, short ``hresetn`` pulses
    * - ``test=ahb``
      - every register, reset values, wait states, IDLE, BUSY and every
        ERROR case, write then read of one register
@@ -773,7 +780,9 @@ The project's own scripts cover what the testbench does not.
      - What it checks
    * - ``scripts/occ_pulse``
      - two functional pulses per capture in each domain and none in shift,
-       clk_mod before hclk, on the RTL and on the final netlist
+       clk_mod before hclk, each pulse rising with a rising edge of its
+       functional clock and one high phase wide, on the RTL and on the final
+       netlist
    * - ``scripts/scan_shift``
      - a pattern shifted through every chain of the scan-inserted netlist
    * - ``scripts/four_state``
@@ -785,12 +794,13 @@ The project's own scripts cover what the testbench does not.
      - utilization, keep-outs, pin sides and order, macro orientation,
        chains, routing layers
 
-``scripts/occ_pulse`` and ``scripts/four_state`` run on the RTL,
-``scripts/scan_shift`` on the placed netlist, and ``scripts/check_floorplan.tcl``
-on the placed database, and all pass. ``scripts/clock_report.tcl`` (run by
-``scripts/clock_report.sh``) has run only on the stock clock tree, which
-misses the budget (``runs/cts-1.rst``). The pulse and shift tests have not
-yet run on a netlist with a clock tree.
+``make signoff`` runs ``scripts/occ_pulse`` and ``scripts/four_state`` on
+the RTL, and ``scripts/occ_pulse``, ``scripts/scan_shift`` and
+``scripts/clock_report.tcl`` on the routed design. CI runs
+``scripts/scan_shift`` on the placed netlist and
+``scripts/check_floorplan.tcl`` on the placed database. All of them passed
+on route-4 (``runs/route-4.rst``). ``make signoff-eco`` runs the same
+scripts on the release 1.2 layout and the patched RTL.
 
 The installed ``signoff`` command, configured in ``signoff/``, is the
 project's sign-off.

@@ -201,9 +201,11 @@ route-4 (commit of this record)::
    * - excepted endpoints (sign-off)
      - 21,746
      - 21,678
-   * - ``scan.sdc:15`` in shift, endpoints without another timing
-     - 9,235
-     - 261 (functional data inputs into D pins that scan_en deselects)
+   * - ``scan.sdc:15`` in shift
+     - 9,235 endpoints, timed only under its bound
+     - 9,235 still matched, of which the 9,082 reached from the resets
+       (8,493 ``RESET_B``, 589 D pins and SRAM enables) are also timed
+       against scan_clk
    * - worst setup, hold (sign-off)
      - +0.121, +0.078 ns
      - +0.121, +0.078 ns

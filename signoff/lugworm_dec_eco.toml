@@ -1,6 +1,6 @@
 # Lugworm-DEC release 1.2 sign-off: the DROPS clear ECO on route-4
 
-include = "signoff/lugworm_dec.common.toml"
+include = ["signoff/lugworm_dec.common.toml", "signoff/lugworm_dec_eco.frozen.toml"]
 design = "build/eco_drops/design.json"
 
 # The patched RTL's synthesis and the ECO variant's layout (make eco-drops)

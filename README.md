@@ -98,9 +98,13 @@ the project's scripts on the final design: the clock report, the
 pin-referenced modulator timing (`make bus-timing`), the pulse test and scan
 shift on the final netlist, the four-state run and the pulse test on the
 RTL. It fails unless the verdict is SIGNOFF PASS and every script passes.
-The flow takes about 2.5 hours on 8 threads from synthesis (80 minutes from
-the clock tree stage on, runs/route-4.rst), and the sign-off run with the
-scripts beside it about 35 minutes on 10 jobs.
+`make signoff` runs the flow on `FLOW_THREADS=4` unless told otherwise
+(`make signoff FLOW_THREADS=8`). `route-4` itself was built on 8 threads:
+about 2.5 hours from synthesis, 80 minutes from the clock tree stage on
+(runs/route-4.rst). A rebuild of commit `1065668` from a clean checkout at
+the default 4 threads took 2 h 37 min for the flow and 33 minutes for the
+sign-off run with the scripts beside it on 10 jobs, and every figure equalled
+runs/signoff.csv (`rebuild-1` in runs/README.rst).
 
 Flow stages (`make synth`, `floorplan`, `place`, `cts`, `route`, `finish`)
 keep each stage's database under `build/flow`, with a stamp of the content
