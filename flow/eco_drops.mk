@@ -47,7 +47,7 @@ DROPS_SYNTH_INPUTS = $(DROPS_SRC)/rtl/* flow/config.mk \
 $(DROPS_DIR)/synth.md5: $(DROPS_DIR)/design.json FORCE
 	@$(call content_stamp,$(DROPS_SYNTH_INPUTS))
 
-$(DROPS_RESULTS)/1_synth.odb $(DROPS_RESULTS)/1_2_yosys.v &: $(DROPS_DIR)/synth.md5 $(DROPS_DIR)/design.json
+$(DROPS_RESULTS)/1_synth.odb $(DROPS_RESULTS)/1_2_yosys.v &: $(DROPS_DIR)/synth.md5
 	rm -rf $(DROPS_RESULTS) $(DROPS_LOGS)
 	$(ORFS_DROPS) synth VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(DROPS_SRC)/rtl/*.v))" \
 		VERILOG_INCLUDE_DIRS=$(CURDIR)/$(DROPS_SRC)/rtl
@@ -64,12 +64,12 @@ DROPS_ECO_INPUTS = $(ECO_BASE_ODB) $(FLOW_RESULTS)/1_synth.odb $(DROPS_RESULTS)/
 $(DROPS_DIR)/eco.md5: $(DROPS_RESULTS)/1_synth.odb FORCE
 	@$(call content_stamp,$(DROPS_ECO_INPUTS))
 
-# The repair keeps the margins small: it is to mend what the patch breaks,
+# The repair works without margins: it is to mend what the patch breaks,
 # not paths that sign-off has passed on route-4
 DROPS_ECO_ARGS = LUGWORM_ECO_ODB=$(ECO_BASE_ODB) LUGWORM_ECO_SDC=$(CURDIR)/flow/sdc/eco.sdc \
 	LUGWORM_ECO_PATCHED_ODB=$(DROPS_RESULTS)/1_synth.odb LUGWORM_ECO_ORIGINAL_ODB=$(FLOW_RESULTS)/1_synth.odb \
 	LUGWORM_ECO_REGISTERS=$(CURDIR)/eco/drops_clear_registers.tcl \
-	HOLD_SLACK_MARGIN=0.02 SETUP_SLACK_MARGIN=0
+	LUGWORM_ECO_HOLD_MARGIN=0 LUGWORM_ECO_SETUP_MARGIN=0
 
 $(DROPS_RESULTS)/5_route.odb $(DROPS_RESULTS)/5_route.sdc &: $(DROPS_DIR)/eco.md5
 	rm -f $(DROPS_RESULTS)/5_* $(DROPS_RESULTS)/6_* $(DROPS_LOGS)/5_* $(DROPS_LOGS)/6_*
@@ -141,13 +141,13 @@ eco-occ-test: eco-source
 # passes.
 signoff-eco:
 	$(MAKE) eco-drops FLOW_THREADS=$(FLOW_THREADS)
-	$(MAKE) eco-views
+	$(MAKE) eco-source
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT)/eco_full.status $(SIGNOFF_OUT)/eco_full.log
 	{ signoff run $(DROPS_CONFIG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco_full; \
 		echo $$? > $(SIGNOFF_OUT)/eco_full.status; } 2>&1 | tee $(SIGNOFF_OUT)/eco_full.log | sed -u 's/^/[signoff eco] /' & \
 	failed=""; \
-	for check in eco-clock-final eco-bus-timing eco-occ-final eco-scan-final eco-four-state eco-occ-test; do \
+	for check in eco-views eco-clock-final eco-bus-timing eco-occ-final eco-scan-final eco-four-state eco-occ-test; do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	wait; \

@@ -122,10 +122,16 @@ proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block "[$inst getName]_$pin"]
+        set net [odb::dbNet_create $::block [plain_name "[$inst getName]_$pin"]]
         $iterm connect $net
     }
     return $net
+}
+
+# Return a name without escaped brackets. The parasitics reader does not
+# find a new top-level instance or net whose name holds them.
+proc plain_name {name} {
+    return [string map [list "\\\[" _ "\\\]" _] $name]
 }
 
 # Create the new registers as scan flops
@@ -137,7 +143,7 @@ foreach inst $new_registers {
         error "ECO: new register [$inst getName] is a $master_name, which has no scan twin"
     }
     set master [[ord::get_db] findMaster [dict get $scan_masters $master_name]]
-    set routed [odb::dbInst_create $block $master [$inst getName]]
+    set routed [odb::dbInst_create $block $master [plain_name [$inst getName]]]
     if {$routed eq "NULL"} {
         error "ECO: cannot create register [$inst getName]"
     }
@@ -481,3 +487,14 @@ foreach inst $new_cells {
     patch_note "  added: [$inst getName] [[$inst getMaster] getName]"
 }
 close $patch_report
+
+# Repair with the margins of the functional ECO. With the route stage's hold
+# margin (0.1 ns) the first run strung five delay cells along the decode of
+# the AHB inputs, for a worst hold slack of -0.142 ns, and the route then
+# missed setup on that path by 0.97 ns. The new nets are timed without wires
+# here, which makes their hold look worse and their setup better.
+foreach {variable name} {LUGWORM_ECO_HOLD_MARGIN HOLD_SLACK_MARGIN LUGWORM_ECO_SETUP_MARGIN SETUP_SLACK_MARGIN} {
+    if {[info exists ::env($variable)]} {
+        set ::env($name) $::env($variable)
+    }
+}
