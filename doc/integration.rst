@@ -6,10 +6,15 @@ as a 6:1 strip between the modulator to the south and the fabric to the
 north, and the receiver SoC carries two copies, one for each of the I and Q
 converters. Everything seen at the ports is specified in Interface.
 
-The views in ``build/views`` were built by ``make views`` from the routed
-database of run ``route-4`` (runs/route-4.rst), which one whole sign-off run
-passed in every mode at both corners (the run record gives the verdict and
-its figures). What stays open at block level is listed under Known limits.
+Two releases share the outline, the pins and the pin order. Release 1.1
+is the routed database of run ``route-4`` (runs/route-4.rst), and its views
+in ``build/views`` are written by ``make views``. Release 1.2 is an ECO on
+that database (runs/eco-2.rst): a STATUS write clears DROPS, and ID reads
+0x4C57_0002. Its views in ``build/views_drops`` are written by ``make
+eco-views`` and take the place of release 1.1's without a change at the
+SoC level, apart from timing. The run records give each release's sign-off
+verdict and figures. What stays open at block level is listed under Known
+limits.
 
 
 Outline

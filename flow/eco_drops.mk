@@ -165,3 +165,12 @@ DROPS_FROZEN = signoff/lugworm_dec_eco.frozen.toml
 eco-frozen: $(DROPS_FINAL)
 	$(PYTHON) flow/scripts/eco_frozen.py $(FLOW_WORK)/reports/ihp-sg13g2/lugworm_dec/drops/5_4_eco_patch.txt \
 		$(DROPS_FROZEN) --start build/flow/results/ihp-sg13g2/lugworm_dec/base/6_final.odb
+
+# Picture of the ECO layout with the ECO's cells marked
+.PHONY: eco-image
+eco-image: $(DROPS_FINAL)
+	LUGWORM_ECO_FINAL_ODB=$(DROPS_ODB) LUGWORM_ECO_START_ODB=$(ECO_BASE_ODB) LUGWORM_ECO_CELLS=$(DROPS_DIR)/eco_cells.txt \
+		openroad -exit -no_init -no_splash flow/scripts/eco_cells.tcl > $(DROPS_DIR)/eco_cells.log 2>&1 \
+		|| { tail -5 $(DROPS_DIR)/eco_cells.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen LUGWORM_IMAGE_GDS=$(DROPS_RESULTS)/6_final.gds LUGWORM_ECO_CELLS=$(DROPS_DIR)/eco_cells.txt \
+		LUGWORM_IMAGE_PNG=$(CURDIR)/runs/eco.png klayout -zz -r flow/scripts/eco_image.py

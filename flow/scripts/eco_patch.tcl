@@ -128,10 +128,27 @@ proc output_net {inst pin} {
     return $net
 }
 
-# Return a name without escaped brackets. The parasitics reader does not
-# find a new top-level instance or net whose name holds them.
+# Return a name that the parasitics reader finds: its path up to the last
+# level that the routed database has, the rest joined with underscores, and
+# no escaped brackets. It looks a name up level by level, and did not find
+# u_stat_sync/u_clear_ack_sync/stage[0] because no instance path
+# u_stat_sync/u_clear_ack_sync exists.
+set known_paths {}
+foreach inst [$block getInsts] {
+    set path [file dirname [$inst getName]]
+    while {$path ne "." && ![dict exists $known_paths $path]} {
+        dict set known_paths $path 1
+        set path [file dirname $path]
+    }
+}
 proc plain_name {name} {
-    return [string map [list "\\\[" _ "\\\]" _] $name]
+    set parts [split [string map [list "\\\[" _ "\\\]" _] $name] /]
+    set kept {}
+    while {[llength $parts] > 1 && [dict exists $::known_paths [join [concat $kept [lindex $parts 0]] /]]} {
+        lappend kept [lindex $parts 0]
+        set parts [lrange $parts 1 end]
+    }
+    return [join [concat $kept [list [join $parts _]]] /]
 }
 
 # Create the new registers as scan flops
@@ -174,7 +191,7 @@ proc copy_cone {net} {
     } else {
         set inst [$driver getInst]
         set name "[file dirname [$inst getName]]/eco_[file tail [$inst getName]]"
-        set name [regsub {^\./} $name ""]
+        set name [plain_name [regsub {^\./} $name ""]]
         set master [[ord::get_db] findMaster [[$inst getMaster] getName]]
         set copy [odb::dbInst_create $::block $master $name]
         if {$copy eq "NULL"} {
@@ -482,11 +499,6 @@ dict for {domain members} $groups {
         [lmap inst $order {$inst getName}]"
 }
 
-# Write the cells added and removed, for the run record and the frozen check
-foreach inst $new_cells {
-    patch_note "  added: [$inst getName] [[$inst getMaster] getName]"
-}
-close $patch_report
 
 # Repair with the margins of the functional ECO. With the route stage's hold
 # margin (0.1 ns) the first run strung five delay cells along the decode of
@@ -498,3 +510,49 @@ foreach {variable name} {LUGWORM_ECO_HOLD_MARGIN HOLD_SLACK_MARGIN LUGWORM_ECO_S
         set ::env($name) $::env($variable)
     }
 }
+
+# Mend hold at each patched register with a delay cell in front of its D
+# pin, where the setup slack leaves room for it. On the run before, the
+# repair put its delay cells on gates that the decode of the AHB inputs
+# shares, three of them on one setup path, for a hold miss of 0.08 ns.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delayed 0
+foreach root [lsort [dict keys $changed]] {
+    set register [dict get $routed_registers [lindex $root 0]]
+    set iterm [$register findITerm D]
+    for {set round 1} {$round <= 2} {incr round} {
+        set pin [get_pins -quiet "[$register getName]/D"]
+        if {![llength $pin]} {
+            error "ECO: the timer does not find [$register getName]/D"
+        }
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold >= 0.02} {
+            break
+        }
+        if {$setup < 1.2} {
+            patch_note "  [$register getName]: hold $hold ns, setup $setup ns leaves no room for a delay cell"
+            break
+        }
+        set name [plain_name "[$register getName]_hold$round"]
+        set cell [odb::dbInst_create $block $delay_master $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        set source [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        [$cell findITerm A] connect $source
+        [$cell findITerm X] connect $net
+        $cell setLocation {*}[$register getLocation]
+        $cell setPlacementStatus PLACED
+        lappend new_cells $cell
+        incr delayed
+        patch_note "  [$register getName]: hold $hold ns, setup $setup ns, delay cell $name"
+    }
+}
+patch_note "$delayed delay cells in front of patched registers"
+
+# Write the cells added and removed, for the run record and the frozen check
+foreach inst $new_cells {
+    patch_note "  added: [$inst getName] [[$inst getMaster] getName]"
+}
+close $patch_report
