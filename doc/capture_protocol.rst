@@ -13,6 +13,13 @@ one hclk chain of 627 flops, 8,725 in all. A load therefore takes
 exactly two pulses in each domain in each of 20 captures, and none in
 shift, on its final netlist.
 
+Release 1.2 puts its ten new registers on existing chains: four on chain 7
+(clk_mod, 540 to 544 flops) and six on chain 15 (hclk, 627 to 633 flops),
+8,735 in all. A load then takes 633 ``scan_clk`` periods (25.3 us). The
+scan shift and the pulse test passed on its final netlist
+(runs/eco-2.rst). The new synchroniser stages sit in order, so no chain
+ends on a first stage.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 38 38

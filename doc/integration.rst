@@ -251,9 +251,10 @@ Known limits
 - The Liberty models the functional mode only, with ``test_mode`` and
   ``scan_en`` low and ``scan_clk`` stopped. Time scan test from the netlist,
   the SPEF and the shift and capture SDC files.
-- DRC was run with the kit's main, back-end and well decks. Its extra decks
-  ``extra0`` (front end) and ``extra4`` (latch-up) did not end within a
-  session on an earlier layout, so the sign-off configuration leaves the
-  extra decks out (runs/drc-1.rst). Run them on the merged SoC GDS.
-- The block's routed-design ECO stage (``make eco``) is not part of the
-  released flow; see the README for its state.
+- DRC was run with the kit's main, back-end and well decks. Of its extra
+  decks, four ended clean on release 1.1's GDS, and ``extra0`` (front end)
+  and ``extra4`` (latch-up LU.c) did not end within a session, so the
+  sign-off configuration leaves the extra decks out (runs/drc-1.rst). Run
+  them on the merged SoC GDS.
+- The timing-repair ECO stage (``make eco``, variant ``eco``) is not part of
+  either release. Release 1.2 is the functional ECO (variant ``drops``).
