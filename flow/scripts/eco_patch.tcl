@@ -41,6 +41,11 @@ proc register_key {name} {
     return $key
 }
 
+# Return 1 for a pin that loads its net. Antenna diodes are not loads.
+proc is_load {iterm} {
+    return [expr {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]}]
+}
+
 proc is_boundary {inst} {
     set master [$inst getMaster]
     return [expr {[$master isSequential] || [$master isBlock]}]
@@ -99,20 +104,34 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Return the routed net of an input port, after its port buffer
+# Return the routed net of an input port, after its port buffer and any
+# delay cell or buffer ahead of it. On route-4 a hold delay cell stands
+# between nine AHB ports and their buffers, and the first release 1.2 run
+# fed the new gates straight from those ports (sign-off's port_buffers).
 proc port_net {name} {
     set bterm [$::block findBTerm $name]
     if {$bterm eq "NULL"} {
         error "ECO: no port $name in the routed database"
     }
     set net [$bterm getNet]
-    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
-        expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
-    if {[llength $loads] == 1} {
-        set inst [[lindex $loads 0] getInst]
-        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && [string match input* [$inst getName]]} {
-            return [[$inst findITerm X] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[is_load $iterm]} {
+                lappend loads $iterm
+            }
         }
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            break
+        }
+        set net [[$inst findITerm X] getNet]
+    }
+    if {[llength [$net getBTerms]]} {
+        error "ECO: port $name has no buffer to take the new loads from"
     }
     return $net
 }
@@ -245,10 +264,7 @@ dict for {root net} $changed {
 }
 patch_note "[llength $new_cells] cells created"
 
-# Sweep gates that drive nothing any more. Antenna diodes are not loads.
-proc is_load {iterm} {
-    return [expr {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]}]
-}
+# Sweep gates that drive nothing any more
 set removed {}
 while {[llength $old_nets]} {
     set net [$block findNet [lindex $old_nets end]]
