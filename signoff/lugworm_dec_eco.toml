@@ -17,13 +17,14 @@ stages = 3
 reason = "toggle request and acknowledge of the DROPS clear, three stages against the two of the reset copies that flush them"
 
 # Size of the ECO, derived from the patch (runs/eco-2.rst). The patch copies
-# 224 gates and 10 registers, and may add one hold delay cell and one buffer
-# for each of its 23 registers. It sweeps 89 cells of the old cones. Each
-# added or removed cell touches about 2.5 nets, and the 68 clock nets with a
-# non-default rule are routed again with them.
+# 224 gates and 10 registers, buffers each of the 22 ports that it reads,
+# and may add one hold delay cell and one buffer for each of its 23
+# registers. It sweeps 89 cells of the old cones. Each added or removed cell
+# touches about 2.5 nets, and the 68 clock nets with a non-default rule are
+# routed again with them.
 [[goal]]
 figure = "cells_added"
-max = 280
+max = 302
 
 [[goal]]
 figure = "cells_removed"

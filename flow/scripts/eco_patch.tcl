@@ -136,6 +136,24 @@ proc port_net {name} {
     return $net
 }
 
+# Return the net that new gates take a port's signal from: the output of a
+# buffer of their own behind the port buffer. On the fifth run six copied
+# gates of the reset copies hung on the sg13g2_buf_1 that buffers
+# test_mode, and its slew reached 1.069 ns against 1 ns after the route.
+set port_buffers {}
+proc port_load_net {name} {
+    if {![dict exists $::port_buffers $name]} {
+        set buffer_name [plain_name "eco_[string map {[ _ ] _} $name]_buffer"]
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] $buffer_name]
+        set out [odb::dbNet_create $::block "${buffer_name}_net"]
+        [$buffer findITerm A] connect [port_net $name]
+        [$buffer findITerm X] connect $out
+        lappend ::new_cells $buffer
+        dict set ::port_buffers $name $out
+    }
+    return [dict get $::port_buffers $name]
+}
+
 # Return the routed net on an instance's output pin, making one if it is open
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
@@ -197,7 +215,7 @@ proc copy_cone {net} {
     }
     set driver [net_driver $net]
     if {$driver eq ""} {
-        set routed [port_net [[lindex [$net getBTerms] 0] getName]]
+        set routed [port_load_net [[lindex [$net getBTerms] 0] getName]]
     } elseif {[is_boundary [$driver getInst]]} {
         set name [register_key [[$driver getInst] getName]]
         if {![dict exists $::routed_registers $name]} {
