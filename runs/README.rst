@@ -112,12 +112,12 @@ that the stage reached does not give.
      - 38 (route-2); 0, then 2 after antenna repair (route-3); 0 (route-4)
      - \-
    * - `drc-1 <drc-1.rst>`_
-     - the kit's extra DRC decks on route-2's GDS
+     - the kit's extra DRC decks on route-2's and route-4's GDS
      - \-
      - \-
      - \-
      - \-
-     - 0 in four decks, two unfinished
+     - 0 in four decks, two unfinished (both GDS)
      - \-
    * - `ci-1 <ci-1.rst>`_
      - CI dry runs with the function checks beside the flow
@@ -137,6 +137,38 @@ that the stage reached does not give.
      - 1,107,849
    * - `release-2 <release-2.rst>`_
      - release run of release 1.1 on route-4, SIGNOFF PASS
+     - +0.121
+     - 0
+     - +0.078 (sign-off, fast corner)
+     - 0
+     - 0 (main decks)
+     - 1,103,605
+   * - `exceptions-1 <exceptions-1.rst>`_
+     - endpoints under each timing exception on route-4; resets timed against scan_clk in shift
+     - +0.121
+     - 0
+     - +0.078 (sign-off, fast corner)
+     - \-
+     - \-
+     - \-
+   * - `occ-pulse-1 <occ-pulse-1.rst>`_
+     - start and width of every capture pulse, on the RTL and route-4's netlist
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `eco-2 <eco-2.rst>`_
+     - release 1.2, the DROPS clear as a functional ECO on route-4; four runs, the last routed clean
+     - +0.124 (sign-off, fifth run)
+     - 0
+     - +0.073 (sign-off, fast corner)
+     - \-
+     - 0 (router, sign-off main decks); electrical fails, 11 slew pins
+     - 1,105,500
+   * - rebuild-1 (no record of its own)
+     - ``make signoff`` of commit ``1065668`` from a clean checkout at FLOW_THREADS=4: flow 2 h 37 min, sign-off and scripts 33 min, SIGNOFF PASS, every figure equal to signoff.csv
      - +0.121
      - 0
      - +0.078 (sign-off, fast corner)

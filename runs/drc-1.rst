@@ -54,3 +54,61 @@ whole run, as the command does itself at ``--release`` for a design of more
 than 10,000 cells, and says why. The whole run still runs the main deck, the
 back-end deck and the well deck. The two decks stay open in the pending list
 with this record as their figure.
+
+Third attempt, on route-4's GDS
+-------------------------------
+
+The third attempt ran on the released GDS (``route-4``) as the first job of
+a session: ``signoff run --only drc -j 4`` with ``extra_rules`` set on in a
+scratch copy of the configuration (the committed one leaves it off),
+patience 8 (time-outs of 24 hours), its own ``--out``, started at 06:13 UTC.
+The command cuts the extra deck into six parts and runs four at a time, each
+flat on one core, ahead of the main, back-end and well decks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Rules
+     - Time
+     - Markers
+   * - extra1
+     - latch-up LU.a
+     - 21 min
+     - 0
+   * - extra2
+     - latch-up LU.d
+     - 33 min
+     - 0
+   * - extra3
+     - latch-up LU.d1
+     - 33 min
+     - 0
+   * - extra5
+     - back end (Metal1 to TopMetal2, fill, vias, slots)
+     - 17 min
+     - 0
+   * - front, back, wells
+     - the main decks
+     - ended by 07:43
+     - 0
+   * - extra0
+     - front end (wells, active, gate, implants, devices)
+     - 4 h 53 min (17,574 s, 06:19 to 11:12)
+     - 0
+   * - extra4
+     - latch-up LU.c and LU.c1
+     - not ended after 5 h 57 min (06:19 to 12:16), stopped with the session's other runs
+     - none reported
+
+As a different way of running the same rules, the kit's whole extra deck
+(``sg13g2_maximal.drc``) was also started by hand at 07:53 UTC on the same
+GDS in the deck's deep (hierarchical) mode with two threads, outside
+sign-off. It had not ended either after 4 h 23 min and printed nothing, so
+it gives no figure.
+
+extra0 ended for the first time, clean, after 4 h 53 min on one core.
+extra4 (LU.c and LU.c1) is the only deck that has never ended: more than
+2 hours on route-1, 4 hours on route-2 and nearly 6 hours on route-4. The
+row stays in the pending list with this figure, and the whole run keeps
+``extra_rules = false``.

@@ -82,34 +82,61 @@ with the same RTL patch.
    repair. The repair then found no hold violation. New names keep the
    path up to the last level that the database has (for example
    ``u_stat_sync/u_clear_ack_sync_stage_0_$_DFF_PN0_``), and the reader
-   found every name. This run is release 1.2.
+   found every name. It routed clean with setup +0.122 ns and hold
+   +0.049 ns on the stage's own extraction, and its whole sign-off run
+   (commit ``b42db93``, 36 minutes on 10 jobs) passed 29 checks, slack,
+   frozen, equiv, gatesim, crossings, DRC and LVS among them, and failed
+   one::
 
-Result
-------
+       FAIL  electrical   27 of 28 items passed
+               fail port_buffers: 9 ports meet logic with no buffer or pad between:
+               ahb_haddr[2], ahb_haddr[3], ahb_haddr[5], ahb_haddr[6], ahb_hsel and 4 more
 
-The fourth run took 41 minutes on 8 threads, plus the finish and GDS
-steps::
+   On ``route-4`` a hold delay cell stands between each of these AHB ports
+   and its port buffer, so the port's net has one load that is no port
+   buffer, and the stage took the port's own net for the new gates.
+5. The fifth follows a port's net through delay cells and buffers with a
+   single load to the port buffer's output (commit ``e77a320``). It routed
+   clean in 48 minutes, and port_buffers passed, but its own extraction
+   found 11 pins over the slew limit at the slow corner, and its whole
+   sign-off run (below) failed on the same pins. The copied gates of the
+   three reset copies' output multiplexers (``test_mode ? source :
+   caught``) hang on the net of ``input2163``, the ``sg13g2_buf_1`` that
+   buffers ``test_mode``. In ``route-4`` that net had two loads; with the
+   six copies it has eight, and its slew is 1.069 ns against 1 ns. The
+   repair before the route did not see it, because the new pins have no
+   wire in the session's parasitics.
+
+The next run gives the new gates a buffer of their own (``sg13g2_buf_4``)
+behind each port buffer that they read, 22 buffers in all (commit of this
+record). That change was tried only on the patch step of the stage (the
+buffers are made and wired), not through a route or sign-off; the release
+1.2 goals allow for it (at most 302 cells added).
+
+Result of the fifth run
+-----------------------
+
+The fifth run took 48 minutes on 8 threads to the routed database, plus
+the finish and GDS steps::
 
     ECO: patch: 23 registers take a patched cone, 10 of them new
     ECO: patch: 234 cells created
     ECO: patch: 89 cells removed
-    ECO: patch:   u_regs/hreadyout$_DFF_PN1_: hold -0.142288 ns, setup 2.808811 ns, delay cell u_regs/hreadyout$_DFF_PN1__hold1
-    ECO: patch: 4 delay cells in front of patched registers
+    ECO: patch:   u_regs/hreadyout$_DFF_PN1_: hold -0.035010 ns, setup 2.019453 ns, delay cell u_regs/hreadyout$_DFF_PN1__hold1
+    ECO: patch: 3 delay cells in front of patched registers
     [INFO RSZ-0038] Inserted 13 buffers in 11 nets.
     [INFO RSZ-0033] No hold violations found.
-    ECO:    3 min: 507 nets to reroute (68 with a non-default rule), 64705 cells kept in place
-    ECO:   17 min: antenna round 1: 17 diodes on 3 nets, 10 other nets over them routed again
-    ECO:   29 min: round 1: nets left without wire on 17 nets, routing them again
-    ECO:   40 min: detailed route ends with no violations
-    ECO:   41 min: after: slow: 0 slew, 0 capacitance, 1 fanout violators, setup +0.122 ns, hold +0.103 ns
-    ECO:   41 min: after: fast: 0 slew, 0 capacitance, 1 fanout violators, setup +3.265 ns, hold +0.049 ns
+    ECO:    3 min: 504 nets to reroute (68 with a non-default rule), 64705 cells kept in place
+    ECO:   19 min: antenna round 1: 5 diodes on 2 nets, 8 other nets over them routed again
+    ECO:   34 min: round 1: nets left without wire on 2 nets, routing them again
+    ECO:   48 min: detailed route ends with no violations
+    ECO:   50 min: after: slow: 11 slew, 0 capacitance, 0 fanout violators, setup +0.124 ns, hold +0.105 ns
+    ECO:   50 min: after: fast: 0 slew, 0 capacitance, 0 fanout violators, setup +3.100 ns, hold +0.046 ns
 
 Those figures time the flow's constraints (``flow/sdc/eco.sdc``) on the
-stage's own extraction. Sign-off's ``frozen`` check, run alone on the
-result, passed with ports, pins, pin order, outline, placement and clock
-tree unchanged outside the listed cells::
-
-    figures: cells_added=251 cells_removed=89 cells_resized=2 cells_moved=0 nets_rerouted=623
+stage's own extraction. The cells of the fourth run, as sign-off's
+``frozen`` check counted them (the fifth differs by one delay cell and
+the diodes):
 
 .. list-table::
    :header-rows: 1
@@ -133,19 +160,105 @@ tree unchanged outside the listed cells::
    * - resized by the repair
      - 2
 
-The goals of the release 1.2 configuration come from the patch: at most 280
-cells added (the 234 copied cells, and one delay cell and one buffer for
-each of the 23 patched registers), exactly the 89 swept cells removed, none
-moved, and at most 920 nets rerouted (about 2.5 nets for each of the 340
-added and removed cells, and the 68 clock nets with a non-default rule).
+The goals of the release 1.2 configuration come from the patch: at most 302
+cells added (the 234 copied cells, a buffer for each of the 22 ports that
+the patch reads, and one delay cell and one buffer for each of the 23
+patched registers; 280 without the port buffers for the fourth and fifth
+runs), exactly the 89 swept cells removed, none moved, and at most 920 nets
+rerouted (about 2.5 nets for each of the 340 added and removed cells, and
+the 68 clock nets with a non-default rule).
 
 The new registers are on the chains of their own domains. The six hclk
 registers went ahead of ``u_regs/hrdata[10]`` on chain 15, which grows from
 627 to 633 flops, and the four clk_mod registers ahead of
-``u_estimator/windows[1]``. Synchroniser stages follow one another, so no
+``u_estimator/windows[1]`` on chain 7 (540 to 544). Synchroniser stages follow one another, so no
 chain ends on a first stage. The picture marks the 268 cells that the start
 database lacks (red), diodes included, most of them in ``u_regs``,
 ``u_stat_sync`` and ``u_fifo`` in the middle of the strip, with the AHB pins
 on the north edge above them.
 
 .. image:: eco.png
+
+
+Whole sign-off run of the fifth run
+-----------------------------------
+
+``signoff run signoff/lugworm_dec_eco.toml --record -j 10`` at commit
+``e77a320``, 33 minutes, beside the extra DRC decks of runs/drc-1.rst::
+
+    FAIL  electrical   25 of 28 items passed
+            fail slew/func/slow_1p08V_125C: 11 pins over; worst u_stat_sync/u_h_reset_sync/eco__22_/A 1.069 ns (at most 1)
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  mutants      2 of 2 items passed   (28 of 30, control 20 of 20)
+    PASS  drc          3 of 3 items passed   (590 rules, extra decks left out)
+    PASS  lvs          11 of 11 items passed
+    SIGNOFF FAIL lugworm_dec_eco (not signed off): 29 passed; failed: electrical
+
+The same failure shows in shift and capture. Worst slack (ns) per mode and
+corner, route-4 before (sign-off timing with the narrowed constraints,
+runs/exceptions-1.rst) and the fifth run after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Recovery
+     - Removal
+   * - func, slow
+     - +0.121 / +0.124
+     - +0.265 / +0.271
+     - +0.856 / +0.834
+     - +0.905 / +0.913
+   * - func, fast
+     - +2.819 / +2.821
+     - +0.083 / +0.084
+     - +2.810 / +2.794
+     - +0.367 / +0.363
+   * - shift, slow
+     - +6.050 / +6.050
+     - +0.266 / +0.269
+     - +12.680 / +12.677
+     - +0.939 / +0.945
+   * - shift, fast
+     - +6.815 / +6.815
+     - +0.078 / +0.073
+     - +14.023 / +14.027
+     - +0.383 / +0.378
+   * - capture, slow
+     - +0.121 / +0.124
+     - +0.265 / +0.271
+     - +0.828 / +0.806
+     - +0.874 / +0.882
+   * - capture, fast
+     - +2.808 / +2.810
+     - +0.083 / +0.084
+     - +2.799 / +2.783
+     - +0.355 / +0.351
+
+Frozen figures: 250 cells added, 89 removed, 2 resized, 0 moved, 613 nets
+rerouted, within the goals. Power 119.0 mW, wire 2.93 m, IR drop 0.087% and
+0.093%. In the fourth run's whole run, recovery had dropped to +0.549 ns
+(func, slow); the fifth is back at +0.834 ns.
+
+Failed, or not run
+------------------
+
+- Release 1.2 is not signed off: electrical fails on the slew above. The
+  fix (a buffer of their own for the new gates behind each port buffer,
+  commit ``c67e465``) ran only through the patch step, not a route.
+- ``signoff run --release`` was not run on release 1.2, and no release 1.2
+  commit was made. A release run of the fourth run was started and stopped
+  once its whole run had failed.
+- The pulse test on the final netlist, the scan shift, the four-state run
+  and the pulse test on the patched RTL ran on the fourth run's layout and
+  passed (chains 16, 8,735 flops, 633 the longest). On the fifth's layout the
+  clock report and bus timing passed (bus hold +0.074 ns, removal from the
+  clk_mod pin +0.499 ns on the fourth; see their logs), and the others had
+  not ended when this record was written.
+- The testbench does not catch a design that leaves a drop in the clear
+  cycle uncounted (the clear window is wider than the stimulus can pin
+  down); it is listed in the README.
+- The picture above shows the fourth run's cells.

@@ -13,16 +13,19 @@ level, `lugworm_dec`, a 6:1 strip with seven SRAM macros along its long edges.
 
 ![Routed design](runs/routed.png)
 
-The design is **signed off**. Its fourth layout (`route-4`, above), built by
-the committed flow and judged by one whole `signoff run --record` that
-`make signoff` ran from a clean clone with `build/` back, every flow stage
-kept by its content stamp (`runs/signoff.csv`), ends SIGNOFF
-PASS in `func`, `shift` and `capture` at the slow and fast corners, and the
-project's own scripts pass on the same layout. One item stays listed in
-signoff/pending: the kit's two extra DRC decks that do not end within a
-session (left out by the configuration, with its reason). The routed-design
-ECO stage (`make eco`) converges on this layout, but is not part of the
-released flow, and the released layout has no ECO.
+The design has two releases on one outline and one set of pins. Release 1.1
+is its fourth layout (`route-4`, above), built by the committed flow and
+**signed off**: one whole `signoff run --record` that `make signoff` ran
+from a clean clone with `build/` back, every flow stage kept by its content
+stamp (`runs/signoff.csv`), ends SIGNOFF PASS in `func`, `shift` and
+`capture` at the slow and fast corners, and the project's own scripts pass
+on the same layout. Release 1.2 adds the clear of DROPS by a STATUS write
+and the ID 0x4C57_0002 as a functional ECO on `route-4`'s routed database
+(`make eco-drops`, runs/eco-2.rst), with its own sign-off configuration;
+its state is under Releases. Two items stay listed in signoff/pending: the
+kit's extra DRC decks extra0 and extra4, which the whole run leaves out
+because they do not end within a session (runs/drc-1.rst), and the CI time
+(30 minutes against an aim of 20, runs/ci-1.rst).
 runs/route-4.rst gives the run; runs/route-3.rst the classes before it.
 
 ## Targets and results
@@ -55,10 +58,10 @@ Verdict: SIGNOFF PASS, 29 checks passed.
 | Equivalence, crossings, structure | proved, listed | equiv and rtl pass; crossings 13 of 13; structure 7 of 7 | `route-4`, `signoff` |
 | Gate-level bench | every run on both netlists | 18 of 18 | `route-4`, `signoff` gatesim |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | `make views`: 13 files, Liberty and SPEF for slow, fast and typical, each corner in a session of its own | `route-4` |
-| Clock controllers | two pulses per capture, none in shift | 20 captures, two pulses in each domain, on the RTL and on the final netlist | `route-4`, `make signoff` (`scripts/occ_pulse`) |
+| Clock controllers | two pulses per capture, none in shift | 20 captures, two pulses in each domain, on the RTL and on the final netlist; since commit `68d85da` each pulse also rises with its functional clock and lasts its high phase (80 pulses compared on each) | `route-4`, `make signoff` (`scripts/occ_pulse`); runs/occ-pulse-1.rst |
 | Scan | 16 chains, each in one domain | shift through all 16 chains passes on the final netlist (Q delay 0.1 ns) | `route-4`, `scripts/scan_shift` |
 | No unknown control output after reset | four-state simulation | 15,594 checks, 531 words, no X or Z | `route-4`, `make signoff` (`scripts/four_state`) |
-| Bench mutants | 85% of 30, 70% of 20 in control | 27 of 30; control 20 of 20 | `route-4` whole run, `signoff` mutants |
+| Bench mutants | 85% of 30, 70% of 20 in control | 27 of 30; control 20 of 20 (28 of 30 with the testbench of commit `9d6fc7e`) | `route-4` whole run, `signoff` mutants; `9d6fc7e`, `signoff --only mutants` |
 | Coverage | 90% of lines and branches | lines 99.75%, branches 99.21% | `route-4` whole run, `signoff` coverage |
 
 At-speed capture runs with the functional uncertainties (0.225 ns clk_mod,
@@ -79,9 +82,11 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs two groups side by side. One runs the reference model's self-test,
-`signoff run --only lock,design,bench,coverage,mutants`, and the clock
-controller pulse test and the four-state run on the RTL (about 7 minutes),
-with its lines prefixed `[function]`. The other runs the flow through global
+`signoff run --only lock,design,bench,coverage,mutants`, the clock
+controller pulse test and the four-state run on the RTL, and `signoff run
+--only lock,design,bench` of the release 1.2 configuration on the patched
+copy (`make eco-bench`, about 2 minutes more; about 9 minutes in all), with
+its lines prefixed `[function]`. The other runs the flow through global
 placement with its constraint, macro, supply and floorplan checks,
 `signoff run --early` on the placed database and the scan shift on the
 placed netlist. Global placement takes most of the time (17 to 21 minutes on
@@ -118,23 +123,57 @@ has no ECO. The other
 targets are listed by `make help`.
 
 Tools that the project needs, all used where they are installed:
-`signoff` (the sign-off command, configured in `signoff/lugworm_dec.toml`),
+`signoff` (the sign-off command, configured in `signoff/lugworm_dec.toml`
+for release 1.1 and `signoff/lugworm_dec_eco.toml` for release 1.2),
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, OpenROAD, Verilator, Icarus
-Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK
+Verilog, KLayout, Python 3 with NumPy, GNU patch, and the IHP SG13G2 PDK
 (`$PDK_ROOT/ihp-sg13g2`, with its SRAM macros).
 
 ## Releases
+
+Release 1.2 is the commit whose message begins "Release 1.2". It is release
+1.1's layout with the DROPS clear and the new ID brought in by the ECO
+stage (`make eco-drops`, runs/eco-2.rst): the RTL and testbench changes are
+the patch `eco/drops_clear.patch`, applied to a copy under `build/eco_drops`,
+and `signoff/lugworm_dec_eco.toml` is its sign-off configuration, with the
+specification's limits, a `[frozen]` table that keeps ports, pins, pin
+order, outline, placement and clock tree, and goals derived from the patch.
+`make signoff-eco` rebuilds it from release 1.1's routed database and runs
+its whole sign-off and the project's scripts on it; `make eco-views` writes
+its hand-off views to `build/views_drops`.
+
+Release 1.2 is **not yet released and not signed off**. The fifth run of
+the ECO stage (commit `e77a320`) routed clean, and its whole `signoff run
+--record` (commit `e77a320`) passed every check but one: electrical, where
+11 pins at the slow corner reach 1.069 ns of slew against 1 ns, all on the
+net of the `test_mode` port buffer (an `sg13g2_buf_1`), which the patch
+loaded with six copied gates. The stage now gives the new gates a buffer of
+their own behind each port buffer that they read; that change has not been
+routed or signed off yet. `signoff run --release` was not run on release
+1.2, and no release 1.2 commit exists.
+
+| Release 1.2 figure (fifth ECO run) | Limit or goal | Measured | Run |
+|---|---|---|---|
+| Slack, every mode, slow and fast | not negative | setup +0.124 ns (slow), hold +0.073 ns (fast, shift), recovery +0.806 ns, removal +0.351 ns | fifth ECO run, whole run, commit `e77a320` |
+| Electrical limits | slew 1 ns, capacitance, fanout 8 | **missed**: 11 pins at up to 1.069 ns of slew (slow corner, every mode) on the `test_mode` buffer's net | same |
+| Frozen and goals | ports, pins, pin order, outline, placement, clock tree kept; at most 280 cells added (302 since commit `c67e465`), 89 removed, none moved, 920 nets | all kept but the 89 swept cells and 10 new sinks listed; 250 added, 89 removed, 2 resized, 0 moved, 613 nets rerouted | same |
+| Equivalence, gate-level bench | proved; every run on both netlists | equiv and rtl pass (patched synthesis, patched RTL); gatesim 20 of 20 | same |
+| Bench, coverage, mutants (patched RTL) | 10 runs; 90%; 85% of 30 | 15 of 15 items; lines 99.76%, branches 99.22%; 28 of 30, control 20 of 20 | same |
+| Crossings, DRC, LVS, IR | listed; none; 2% | 14 of 14; main decks clean (590 rules); LVS clean; 0.087% / 0.093% | same |
+| Power, wire | | 119.0 mW (workload, typical); 2.93 m | same |
+| Scripts on the ECO layout | pass | clock report 6 of 6, bus timing, scan shift (16 chains, 8,735 flops) and four-state passed on the fourth run's layout; clock report and bus timing passed on the fifth's | `make eco-clock-final` and the others, commits `b42db93` and `e77a320` |
 
 Release 1.1 is commit `7937472`, whose message begins "Release 1.1". Its layout is
 `route-4`, signed off by the whole run above; its release run
 (`signoff run --release`) is recorded in runs/release-2.rst. The hand-off
 views are written by `make views` from that database, and
-doc/integration.rst describes them for chip integration.
+doc/integration.rst describes them for chip integration. `make signoff`
+still rebuilds it, and its figures above stay as they were.
 
 Release 1.0 (commit `82af26d`, whose message begins "Release 1.0") went out from
 `route-3`, the best routed database then, and was **not signed off**: its
 release run ended SIGNOFF FAIL through slack alone (runs/release-1.rst).
-Release 1.1 replaces it.
+Release 1.1 replaced it.
 
 ## Repository
 
@@ -146,7 +185,8 @@ Release 1.1 replaces it.
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `flow/` | ORFS settings, constraints by mode (`flow/sdc`), the Tcl hooks, the stage stamps, the ECO stage and the views |
 | `scripts/` | project checks: floorplan targets, clock report, pin-referenced modulator timing, pulse test, scan shift, four-state run, worst-path summary |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations of both releases (shared settings in `lugworm_dec.common.toml`, the generated frozen table of release 1.2), the specification's limits and the pending list |
+| `eco/` | release 1.2: the RTL and testbench patch, and the registers that it changes |
 | `doc/` | specification, interface, arithmetic, design review, capture protocol, integration notes |
 | `runs/` | run table, run records and the layout picture |
 
@@ -156,9 +196,36 @@ The RTL is frozen at commit `b88f700`, and the routed runs have asked for no
 RTL change. The outline derived from its synthesis (specification,
 Floorplan) is fixed in the flow settings, because the SoC reserves it. After
 freeze an RTL change needs a reason from a report, a review or a failing
-test.
+test. Release 1.2's change (the DROPS clear and the ID) was asked for as an
+ECO: its plan was reviewed before the patch was written (design review,
+rows 14 to 25), and the RTL in `rtl/` stays that of release 1.1.
 
 ## Status
+
+Release 1.2 (runs/eco-2.rst), open: the whole sign-off run of the fifth
+ECO run fails electrical only (slew 1.069 ns at 11 pins on the `test_mode`
+buffer's net, slow corner). The specification, its review, the patch, the
+testbench (10 runs), coverage and mutants on the patched RTL, the ECO stage,
+the frozen table and goals, equivalence, gate-level bench, crossings, DRC,
+LVS and slack in every mode at both corners pass in that run. The project's
+scripts passed on the fourth run's layout (clock report, bus timing, pulse
+test and scan shift on the final netlist, four-state and pulse test on the
+patched RTL), and the clock report and bus timing on the fifth's; the other
+scripts on the fifth's layout had not ended when this was written.
+
+Since release 1.1, on `route-4`'s layout (no layout change):
+
+- Exceptions: a table of the endpoints under each exception in each mode
+  (runs/exceptions-1.rst, `scripts/exception_table`) found the resets of
+  every register under the bound from the functional clocks to scan_clk in
+  shift mode (9,235 endpoints), with removal unchecked. `shift.sdc` now
+  times both resets against scan_clk as well, and `scan_idle.sdc` times the
+  scan ports of each chain against its own domain's clock. Sign-off timing
+  on route-4 with these files (`--only sdc,constrained,exceptions,slack,clocks`,
+  commit `712fb22`) passed, with shift removal now timed (+0.383 ns, fast)
+  and 21,678 excepted endpoints (was 21,746).
+- The pulse test checks the start and width of every capture pulse, and the
+  testbench catches the inverted-gate mutant of `u_occ_mod` (above).
 
 Closed in `route-4` (flow of commit `97de6c1`, whole run and scripts from
 `make signoff` at commit `3347884`, runs/route-4.rst):
@@ -188,17 +255,28 @@ gate-level bench (18 of 18), the latency figure measured to the FIFO write
 Open (each a row of signoff/pending with its figure):
 
 - The kit's extra DRC decks extra0 and extra4 did not end within 4 hours
-  (route-2's GDS, runs/drc-1.rst), so the whole run sets
-  `[decks] extra_rules = false`; the other four ended clean on route-2. No
-  extra deck was run on route-4's GDS.
+  on route-2's GDS, and on route-4's extra0 ended clean after 4 h 53 min while extra4 had not ended after 5 h 57 min (runs/drc-1.rst), so the
+  whole run sets `[decks] extra_rules = false`. The other four extra decks
+  ended clean on route-4's GDS.
 - CI took 30 minutes (1,793 s) in a dry run of commit `0da4b50`, against an
   aim of 20; global placement took 19 of them (runs/ci-1.rst).
-- Three of the 30 drawn mutants survive (27 of 30 caught, above the 85%
-  bar; route-4 whole run, commit `3347884`); each is argued below.
+- Two of the 30 drawn mutants survive (28 of 30 caught, above the 85%
+  bar); each is argued below. The route-4 whole run (commit `3347884`)
+  caught 27. The third survivor, the clock gate of `u_occ_mod` on the
+  inverted clock, is caught since commit `9d6fc7e` (`signoff run --only
+  lock,design,bench,mutants` on that commit's testbench): in `test=capture`
+  the bus changes between the clock edges, so a capture on the wrong edge
+  takes another vector. `scripts/occ_pulse` also checks that every capture
+  pulse starts on a rising edge of its functional clock and lasts its high
+  phase (runs/occ-pulse-1.rst).
+- A weakness of the release 1.2 testbench: a design that leaves a drop in
+  the clear cycle uncounted passes it. The clear cycle is not visible at the
+  ports and lies anywhere in a window of 4 clk_mod cycles plus 1 hclk cycle,
+  so `test=drops_clear` accepts either count unless the clear lands on the
+  window's last edge, which the RTL never does (a hand-made mutant of this
+  kind passed every run).
 
 Surviving mutants:
-
-**Clock gate of u_occ_mod with its clock inverted.** With the clock inverted at the gate of `u_occ_mod`, the latch is open while clk_mod is high. Two capture pulses still come, but each starts at a falling edge, half a cycle before the rising edge that would have started it. The clk_mod registers still take the same values. The modulator bus changes 0.4 to 3.0 ns after a rising edge, so it is stable at both edges. The resets and `test_mode` are static during a capture, and `u_occ_h` starts only after the clk_mod pulses have ended. In functional and shift modes the gate is closed or not selected. Only timing can observe this mutant, through a timed gate-level simulation of a capture or static timing of the capture mode.
 
 **Delay-line macro with its write clock inverted.** With `A_CLK` of one delay-line macro inverted, the bank writes each vector at the falling edge. It uses the address and data set by the rising edge before it, so every word holds the same vector as before. The read address trails the write address by DELAY (1 to 255), so no word is read between its two possible write times. The contents differ only next to a reset. There the mutant has already written the last vector before the reset, and after a reset with the clocks held it never writes the reset vector to address 0. Those words are read only in the first DELAY cycles after the release. The use counts skip the aligned intervals of m = 0 and m = 64, because their vectors may predate the reset, so no output uses these words. A read of the macro contents through its BIST port, or a timed simulation of the macro, would observe this mutant.
 
