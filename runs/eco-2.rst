@@ -256,8 +256,14 @@ Failed, or not run
   and the pulse test on the patched RTL ran on the fourth run's layout and
   passed (chains 16, 8,735 flops, 633 the longest). On the fifth's layout the
   clock report and bus timing passed (bus hold +0.074 ns, removal from the
-  clk_mod pin +0.499 ns on the fourth; see their logs), and the others had
-  not ended when this record was written.
+  clk_mod pin +0.499 ns on the fourth). The others did not run on the
+  fifth's layout: the netlist target of the pulse test depends on the ECO
+  database, whose inputs commit ``c67e465`` had changed, so make started a
+  sixth ECO run in the middle of the script loop. That run cleared the
+  fifth run's databases and views from ``build`` and was stopped at the end
+  of the session. The fifth run's sign-off report stays in
+  ``build/signoff/eco_full``, and ``make eco-drops`` rebuilds the ECO with
+  the fix.
 - The testbench does not catch a design that leaves a drop in the clear
   cycle uncounted (the clear window is wider than the stimulus can pin
   down); it is listed in the README.

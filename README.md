@@ -161,7 +161,7 @@ routed or signed off yet. `signoff run --release` was not run on release
 | Bench, coverage, mutants (patched RTL) | 10 runs; 90%; 85% of 30 | 15 of 15 items; lines 99.76%, branches 99.22%; 28 of 30, control 20 of 20 | same |
 | Crossings, DRC, LVS, IR | listed; none; 2% | 14 of 14; main decks clean (590 rules); LVS clean; 0.087% / 0.093% | same |
 | Power, wire | | 119.0 mW (workload, typical); 2.93 m | same |
-| Scripts on the ECO layout | pass | clock report 6 of 6, bus timing, scan shift (16 chains, 8,735 flops) and four-state passed on the fourth run's layout; clock report and bus timing passed on the fifth's | `make eco-clock-final` and the others, commits `b42db93` and `e77a320` |
+| Scripts on the ECO layout | pass | clock report 6 of 6, bus timing, pulse test and scan shift on the final netlist (16 chains, 8,735 flops), four-state and pulse test on the patched RTL passed on the fourth run's layout; on the fifth's only the clock report and bus timing ran, and passed | `make eco-clock-final` and the others, commits `b42db93` and `e77a320` |
 
 Release 1.1 is commit `7937472`, whose message begins "Release 1.1". Its layout is
 `route-4`, signed off by the whole run above; its release run
@@ -210,8 +210,10 @@ the frozen table and goals, equivalence, gate-level bench, crossings, DRC,
 LVS and slack in every mode at both corners pass in that run. The project's
 scripts passed on the fourth run's layout (clock report, bus timing, pulse
 test and scan shift on the final netlist, four-state and pulse test on the
-patched RTL), and the clock report and bus timing on the fifth's; the other
-scripts on the fifth's layout had not ended when this was written.
+patched RTL), and the clock report and bus timing on the fifth's. The
+others did not run on the fifth's layout, because make started a sixth ECO
+run with the committed fix in their place, which the end of the session
+stopped (runs/eco-2.rst).
 
 Since release 1.1, on `route-4`'s layout (no layout change):
 
