@@ -5,7 +5,7 @@ lugworm_dec,bench_samples_per_1000_cycles,500
 lugworm_dec,cell_area_um2,1.10361e+06
 lugworm_dec,core_area_um2,2.77766e+06
 lugworm_dec,die_area_um2,2.81513e+06
-lugworm_dec,excepted_endpoints,21746
+lugworm_dec,excepted_endpoints,21678
 lugworm_dec,exceptions,22
 lugworm_dec,hold_slack_ns,0.077624
 lugworm_dec,max_delays_ns,37.5
