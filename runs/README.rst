@@ -143,6 +143,14 @@ that the stage reached does not give.
      - 0
      - 0 (main decks)
      - 1,103,605
+   * - `release-3 <release-3.rst>`_
+     - release run of release 1.2 on the sixth ECO run, SIGNOFF PASS
+     - +0.122
+     - 0
+     - +0.072 (sign-off, fast corner)
+     - \-
+     - 0 (main decks)
+     - 1,105,744
    * - `exceptions-1 <exceptions-1.rst>`_
      - endpoints under each timing exception on route-4; resets timed against scan_clk in shift
      - +0.121
@@ -160,15 +168,23 @@ that the stage reached does not give.
      - \-
      - \-
    * - `eco-2 <eco-2.rst>`_
-     - release 1.2, the DROPS clear as a functional ECO on route-4; four runs, the last routed clean
-     - +0.124 (sign-off, fifth run)
+     - release 1.2, the DROPS clear as a functional ECO on route-4; six runs, the sixth SIGNOFF PASS (the fifth failed electrical on 11 slew pins)
+     - +0.122 (sign-off, sixth run)
      - 0
-     - +0.073 (sign-off, fast corner)
+     - +0.072 (sign-off, fast corner)
      - \-
-     - 0 (router, sign-off main decks); electrical fails, 11 slew pins
-     - 1,105,500
+     - 0 (router, sign-off main decks)
+     - 1,105,744
    * - rebuild-1 (no record of its own)
      - ``make signoff`` of commit ``1065668`` from a clean checkout at FLOW_THREADS=4: flow 2 h 37 min, sign-off and scripts 33 min, SIGNOFF PASS, every figure equal to signoff.csv
+     - +0.121
+     - 0
+     - +0.078 (sign-off, fast corner)
+     - 0
+     - 0 (main decks)
+     - 1,103,605
+   * - rebuild-2 (recorded in eco-2)
+     - ``make finish FLOW_THREADS=8`` of commit ``4997065`` on a new machine, 1 h 30 min; whole sign-off run of release 1.1's configuration equal to signoff.csv but the excepted endpoints (21,678, recorded since)
      - +0.121
      - 0
      - +0.078 (sign-off, fast corner)

@@ -49,8 +49,8 @@ route, the antenna rounds and the fill are those of the timing ECO
 Runs of the stage
 -----------------
 
-Four runs of ``make eco-drops`` were made on ``route-4``'s database, all
-with the same RTL patch.
+Six runs of ``make eco-drops`` were made on ``route-4``'s database, all
+with the same RTL patch. The sixth is release 1.2.
 
 1. The first stopped with a crash in the repair (signal 11 in
    ``rsz::VertexLevelLess``). The patch had created the copied gates with
@@ -107,36 +107,75 @@ with the same RTL patch.
    repair before the route did not see it, because the new pins have no
    wire in the session's parasitics.
 
-The next run gives the new gates a buffer of their own (``sg13g2_buf_4``)
-behind each port buffer that they read, 22 buffers in all (commit of this
-record). That change was tried only on the patch step of the stage (the
-buffers are made and wired), not through a route or sign-off; the release
-1.2 goals allow for it (at most 302 cells added).
+   The fifth run's stage log, on the old machine (48 minutes on 8
+   threads to the routed database)::
 
-Result of the fifth run
+       ECO: patch: 234 cells created
+       ECO: patch: 3 delay cells in front of patched registers
+       ECO:   48 min: detailed route ends with no violations
+       ECO:   50 min: after: slow: 11 slew, 0 capacitance, 0 fanout violators, setup +0.124 ns, hold +0.105 ns
+
+   Its whole sign-off run (commit ``e77a320``, 33 minutes) passed 29
+   checks and failed electrical on those pins::
+
+       FAIL  electrical   25 of 28 items passed
+               fail slew/func/slow_1p08V_125C: 11 pins over; worst u_stat_sync/u_h_reset_sync/eco__22_/A 1.069 ns (at most 1)
+
+   Its setup and hold slack were within 0.006 ns of the sixth run's in
+   every mode and corner (setup +0.124 ns, hold +0.073 ns), and its
+   recovery up to 0.075 ns lower (+0.806 ns, capture, slow). It recorded 250 cells added, 89
+   removed, 2 resized, 0 moved and 613 nets rerouted.
+6. The sixth gives the new gates a buffer of their own (``sg13g2_buf_4``)
+   behind each port buffer that they read, 22 buffers in all (commit
+   ``c67e465``): the port buffers of ``route-4`` keep their two loads, and
+   each new buffer drives only the copied gates. It ran on ``route-4``
+   rebuilt on a new machine (below), and its whole sign-off run ends
+   SIGNOFF PASS.
+
+Result of the sixth run
 -----------------------
 
-The fifth run took 48 minutes on 8 threads to the routed database, plus
-the finish and GDS steps::
+The machine of the earlier runs was replaced, so ``build/`` started
+empty. ``make finish FLOW_THREADS=8`` from commit ``4997065`` rebuilt
+``route-4`` in 1 h 30 min (synthesis 12:55 to the GDS at 14:25 UTC). A
+whole sign-off run of release 1.1's configuration on the rebuilt database
+(``signoff run signoff/lugworm_dec.toml -j 6``, no ``--record``) equalled
+every figure of ``runs/signoff.csv`` (setup +0.120535 ns, hold
++0.077624 ns, 2,906,444 um of wire, 118.928 mW, 54,421 cells) but one:
+the excepted endpoints, 21,678 against the 21,746 recorded before the
+scan mode files were narrowed (runs/exceptions-1.rst). That figure was
+recorded with ``signoff run --only exceptions --record`` (commit
+``f72740b``); the run's verdict was SIGNOFF FAIL on that record item alone,
+29 checks passed.
 
+``make eco-drops FLOW_THREADS=8`` at commit ``f72740b`` (the stage's inputs
+as at ``c67e465``) then took 45 minutes to the routed database, plus 9
+for the finish and GDS steps::
+
+    ECO:    0 min: before: slow: 0 slew, 0 capacitance, 2 fanout violators, setup +0.121 ns, hold +0.104 ns
+    ECO:    0 min: before: fast: 0 slew, 0 capacitance, 2 fanout violators, setup +3.239 ns, hold +0.050 ns
     ECO: patch: 23 registers take a patched cone, 10 of them new
-    ECO: patch: 234 cells created
+    ECO: patch: 256 cells created
     ECO: patch: 89 cells removed
-    ECO: patch:   u_regs/hreadyout$_DFF_PN1_: hold -0.035010 ns, setup 2.019453 ns, delay cell u_regs/hreadyout$_DFF_PN1__hold1
-    ECO: patch: 3 delay cells in front of patched registers
+    ECO: patch:   u_regs/hreadyout$_DFF_PN1_: hold 0.007318 ns, setup 1.893365 ns, delay cell u_regs/hreadyout$_DFF_PN1__hold1
+    ECO: patch: 1 delay cells in front of patched registers
+    [INFO RSZ-0039] Resized 2 instances.
     [INFO RSZ-0038] Inserted 13 buffers in 11 nets.
     [INFO RSZ-0033] No hold violations found.
-    ECO:    3 min: 504 nets to reroute (68 with a non-default rule), 64705 cells kept in place
-    ECO:   19 min: antenna round 1: 5 diodes on 2 nets, 8 other nets over them routed again
-    ECO:   34 min: round 1: nets left without wire on 2 nets, routing them again
-    ECO:   48 min: detailed route ends with no violations
-    ECO:   50 min: after: slow: 11 slew, 0 capacitance, 0 fanout violators, setup +0.124 ns, hold +0.105 ns
-    ECO:   50 min: after: fast: 0 slew, 0 capacitance, 0 fanout violators, setup +3.100 ns, hold +0.046 ns
+    ECO:    2 min: 524 nets to reroute (68 with a non-default rule), 64705 cells kept in place
+    ECO:   17 min: detailed route done
+    ECO:   18 min: antenna round 1: 2 diodes on 1 nets, 4 other nets over them routed again
+    ECO:   31 min: round 1: nets left without wire on 2 nets, routing them again
+    ECO:   44 min: detailed route ends with no violations
+    ECO:   45 min: after: slow: 0 slew, 0 capacitance, 0 fanout violators, setup +0.122 ns, hold +0.103 ns
+    ECO:   45 min: after: fast: 0 slew, 0 capacitance, 0 fanout violators, setup +3.013 ns, hold +0.048 ns
 
 Those figures time the flow's constraints (``flow/sdc/eco.sdc``) on the
-stage's own extraction. The cells of the fourth run, as sign-off's
-``frozen`` check counted them (the fifth differs by one delay cell and
-the diodes):
+stage's own extraction. The two fanout violators before the patch are
+``route-4``'s as the flow's constraints see them; sign-off's electrical
+check passed on ``route-4``. The frozen table generated from the sixth
+run's patch report (``make eco-frozen``) equals the committed one. Its
+cells, as sign-off's ``frozen`` check counted them:
 
 .. list-table::
    :header-rows: 1
@@ -147,14 +186,16 @@ the diodes):
      - 224
    * - new registers (scan flops)
      - 10
+   * - buffers behind the port buffers that the patch reads
+     - 22
    * - delay cells in front of patched registers
-     - 4
+     - 1
    * - repair buffers (fanout of nets that the patch loads)
      - 13
    * - added in all (sign-off's ``cells_added``)
-     - 251
+     - 270
    * - antenna diodes (physical, not counted above)
-     - 17
+     - 2
    * - removed: gates and repair buffers of the old cones
      - 89
    * - resized by the repair
@@ -165,39 +206,54 @@ cells added (the 234 copied cells, a buffer for each of the 22 ports that
 the patch reads, and one delay cell and one buffer for each of the 23
 patched registers; 280 without the port buffers for the fourth and fifth
 runs), exactly the 89 swept cells removed, none moved, and at most 920 nets
-rerouted (about 2.5 nets for each of the 340 added and removed cells, and
+rerouted (the sixth run: 270, 89, 0 and 632) (about 2.5 nets for each of the 340 added and removed cells, and
 the 68 clock nets with a non-default rule).
 
-The new registers are on the chains of their own domains. The six hclk
-registers went ahead of ``u_regs/hrdata[10]`` on chain 15, which grows from
-627 to 633 flops, and the four clk_mod registers ahead of
-``u_estimator/windows[1]`` on chain 7 (540 to 544). Synchroniser stages follow one another, so no
-chain ends on a first stage. The picture marks the 268 cells that the start
-database lacks (red), diodes included, most of them in ``u_regs``,
+The new registers are on the chains of their own domains. In the sixth
+run the six hclk registers went ahead of ``u_regs/delay[7]`` on chain 15,
+which grows from 627 to 633 flops, and the four clk_mod registers ahead of
+``u_stat_sync/held[208]`` on chain 7 (540 to 544); the fourth run had put
+them ahead of ``u_regs/hrdata[10]`` and ``u_estimator/windows[1]`` on the
+same chains. ``scripts/scan_shift`` traced 16 chains and 8,735 flops on the
+final netlist, and a trace of the scan inputs from the final netlist
+reaches ``u_stat_sync/clear_ack`` from ``scan_in[7]`` and
+``u_regs/status_write`` from ``scan_in[15]``. Synchroniser stages follow one
+another, so no chain ends on a first stage. The picture (``make
+eco-image``) marks the 272 cells of the sixth run that the start database
+lacks (red), diodes included, most of them in ``u_regs``,
 ``u_stat_sync`` and ``u_fifo`` in the middle of the strip, with the AHB pins
 on the north edge above them.
 
 .. image:: eco.png
 
 
-Whole sign-off run of the fifth run
+Whole sign-off run of the sixth run
 -----------------------------------
 
-``signoff run signoff/lugworm_dec_eco.toml --record -j 10`` at commit
-``e77a320``, 33 minutes, beside the extra DRC decks of runs/drc-1.rst::
+``make signoff-eco FLOW_THREADS=8`` at commit ``f72740b`` ran
+``signoff run signoff/lugworm_dec_eco.toml --record -j 10`` (31 minutes)
+beside the project's scripts on the sixth run's layout::
 
-    FAIL  electrical   25 of 28 items passed
-            fail slew/func/slow_1p08V_125C: 11 pins over; worst u_stat_sync/u_h_reset_sync/eco__22_/A 1.069 ns (at most 1)
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        63 of 63 items passed
     PASS  frozen       7 of 7 items passed
+    PASS  goals        7 of 7 items passed
     PASS  equiv        6 of 6 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  crossings    14 of 14 items passed
     PASS  mutants      2 of 2 items passed   (28 of 30, control 20 of 20)
-    PASS  drc          3 of 3 items passed   (590 rules, extra decks left out)
-    PASS  lvs          11 of 11 items passed
-    SIGNOFF FAIL lugworm_dec_eco (not signed off): 29 passed; failed: electrical
+    PASS  drc          3 of 3 items passed   (extra decks left out)
+    PASS  lvs          11 of 11 items passed (341,498 instances, 65,593 nets, 322 ports)
+    SIGNOFF PASS lugworm_dec_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    make signoff-eco: every step passed
 
-The same failure shows in shift and capture. Worst slack (ns) per mode and
-corner, route-4 before (sign-off timing with the narrowed constraints,
-runs/exceptions-1.rst) and the fifth run after:
+``record`` wrote the run's figures to ``runs/signoff.csv`` (the
+``lugworm_dec_eco`` rows) and so did not compare them. The worst slew is
+0.550 ns at an SRAM address pin against its 0.595 ns limit (slow corner);
+``test_mode``'s port buffer net is back to its two loads. Worst slack (ns)
+per mode and corner, ``route-4`` before (the whole run of the rebuilt
+database above, with the narrowed scan mode files) and the sixth run
+after:
 
 .. list-table::
    :header-rows: 1
@@ -208,63 +264,83 @@ runs/exceptions-1.rst) and the fifth run after:
      - Recovery
      - Removal
    * - func, slow
-     - +0.121 / +0.124
-     - +0.265 / +0.271
-     - +0.856 / +0.834
-     - +0.905 / +0.913
+     - +0.121 / +0.122
+     - +0.265 / +0.270
+     - +0.856 / +0.909
+     - +0.905 / +0.936
    * - func, fast
-     - +2.819 / +2.821
-     - +0.083 / +0.084
-     - +2.810 / +2.794
-     - +0.367 / +0.363
+     - +2.819 / +2.820
+     - +0.083 / +0.083
+     - +2.810 / +2.833
+     - +0.367 / +0.366
    * - shift, slow
      - +6.050 / +6.050
-     - +0.266 / +0.269
-     - +12.680 / +12.677
-     - +0.939 / +0.945
+     - +0.266 / +0.267
+     - +12.680 / +12.672
+     - +0.939 / +0.968
    * - shift, fast
      - +6.815 / +6.815
-     - +0.078 / +0.073
-     - +14.023 / +14.027
-     - +0.383 / +0.378
+     - +0.078 / +0.072
+     - +14.023 / +14.026
+     - +0.383 / +0.381
    * - capture, slow
-     - +0.121 / +0.124
-     - +0.265 / +0.271
-     - +0.828 / +0.806
-     - +0.874 / +0.882
+     - +0.121 / +0.122
+     - +0.265 / +0.270
+     - +0.828 / +0.881
+     - +0.874 / +0.905
    * - capture, fast
-     - +2.808 / +2.810
-     - +0.083 / +0.084
-     - +2.799 / +2.783
-     - +0.355 / +0.351
+     - +2.808 / +2.809
+     - +0.083 / +0.083
+     - +2.799 / +2.822
+     - +0.355 / +0.353
 
-Frozen figures: 250 cells added, 89 removed, 2 resized, 0 moved, 613 nets
-rerouted, within the goals. Power 119.0 mW, wire 2.93 m, IR drop 0.087% and
-0.093%. In the fourth run's whole run, recovery had dropped to +0.549 ns
-(func, slow); the fifth is back at +0.834 ns.
+Frozen: ports, pins, pin order, outline, placement and clock tree without a
+change outside the listed cells. Goals: 270 cells added (at most 302), 89
+removed (exactly 89), 0 moved, 632 nets rerouted (at most 920); 2 cells
+resized by the repair. Bench 15 of 15 items, coverage 99.75% of lines and
+99.22% of branches, mutants 28 of 30 (control 20 of 20), gatesim 20 of 20
+(ten runs on both netlists), equiv and rtl pass, crossings 14 of 14 with
+the clear request's synchroniser. Power 119.0 mW (workload, typical
+corner), wire 2.93 m, IR drop 0.087% (VDD) and 0.093% (VSS).
+
+The project's scripts ran in the same ``make signoff-eco`` and all passed:
+
+- ``scripts/clock_report.sh`` (``make eco-clock-final``): 6 of 6; capture,
+  slow: clk_mod 2.104 to 2.445 ns (skew 0.341), hclk 2.151 to 2.374 ns
+  (0.223), port-to-controller leg 0.608 ns against 0.65 ns.
+- ``scripts/bus_timing`` (``make eco-bus-timing``): every mode and corner;
+  bus setup +2.541 ns, bus hold +0.074 ns (capture, slow), reset recovery
+  from the pin +2.923 ns and removal +0.423 ns at worst.
+- ``scripts/occ_pulse`` on the final netlist and on the patched RTL: 20
+  captures, two pulses in each domain, each rising with its functional
+  clock and one high phase wide, none in shift.
+- ``scripts/scan_shift`` on the final netlist: 16 chains shift exactly
+  their traced length (8,735 flops, 633 the longest) over 889 cycles.
+- ``scripts/four_state`` on the patched RTL: no control output X or Z
+  after reset.
+- ``make eco-views``: the hand-off views in ``build/views_drops``.
+
+The release run on the same databases (``signoff run --release``, commit
+``4ca3aea``) ended SIGNOFF PASS with 31 checks passed, ``record`` among
+them (runs/release-3.rst).
 
 Failed, or not run
 ------------------
 
-- Release 1.2 is not signed off: electrical fails on the slew above. The
-  fix (a buffer of their own for the new gates behind each port buffer,
-  commit ``c67e465``) ran only through the patch step, not a route.
-- ``signoff run --release`` was not run on release 1.2, and no release 1.2
-  commit was made. A release run of the fourth run was started and stopped
-  once its whole run had failed.
-- The pulse test on the final netlist, the scan shift, the four-state run
-  and the pulse test on the patched RTL ran on the fourth run's layout and
-  passed (chains 16, 8,735 flops, 633 the longest). On the fifth's layout the
-  clock report and bus timing passed (bus hold +0.074 ns, removal from the
-  clk_mod pin +0.499 ns on the fourth). The others did not run on the
-  fifth's layout: the netlist target of the pulse test depends on the ECO
-  database, whose inputs commit ``c67e465`` had changed, so make started a
-  sixth ECO run in the middle of the script loop. That run cleared the
-  fifth run's databases and views from ``build`` and was stopped at the end
-  of the session. The fifth run's sign-off report stays in
-  ``build/signoff/eco_full``, and ``make eco-drops`` rebuilds the ECO with
-  the fix.
+- The fifth run failed electrical (above); the sixth passes it. A release
+  run of the fourth run was started and stopped once its whole run had
+  failed; none was made of the fifth.
+- On the fifth run's layout only the clock report and bus timing ran (both
+  passed): make started a sixth ECO run with the committed fix in the
+  middle of the script loop, which cleared the fifth run's databases and
+  was stopped at the end of that session. All scripts ran on the sixth
+  run's layout (above).
+- ``route-4`` was rebuilt for the sixth run, on a new machine, and not
+  taken from the databases of release 1.1's own run; its whole sign-off
+  run matched every recorded figure (above), so the sixth run starts from
+  the released layout.
+- The kit's extra DRC decks were not run on the ECO layout (as on
+  ``route-4``, runs/drc-1.rst).
 - The testbench does not catch a design that leaves a drop in the clear
   cycle uncounted (the clear window is wider than the stimulus can pin
   down); it is listed in the README.
-- The picture above shows the fourth run's cells.

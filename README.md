@@ -21,8 +21,9 @@ stamp (`runs/signoff.csv`), ends SIGNOFF PASS in `func`, `shift` and
 `capture` at the slow and fast corners, and the project's own scripts pass
 on the same layout. Release 1.2 adds the clear of DROPS by a STATUS write
 and the ID 0x4C57_0002 as a functional ECO on `route-4`'s routed database
-(`make eco-drops`, runs/eco-2.rst), with its own sign-off configuration;
-its state is under Releases. Two items stay listed in signoff/pending: the
+(`make eco-drops`, runs/eco-2.rst), with its own sign-off configuration,
+and is **signed off** too: its whole `signoff run --record` ends SIGNOFF
+PASS and the project's scripts pass on its layout (Releases). Two items stay listed in signoff/pending: the
 kit's extra DRC decks extra0 and extra4, which the whole run leaves out
 because they do not end within a session (runs/drc-1.rst), and the CI time
 (30 minutes against an aim of 20, runs/ci-1.rst).
@@ -95,21 +96,24 @@ minutes on an idle machine; no idle dry run was made. Dry runs from a clean
 clone with an empty HOME took 45 and 40 minutes (commits `2f29b0e` and
 `5bb474a`) with other flow and sign-off runs beside them, and 30 minutes
 (commit `0da4b50`) with one ECO run beside it (runs/ci-1.rst). CI itself
-took 34 minutes (2,029 s) at the previous landing.
+took 35 minutes (2,099 s) at the previous landing.
 
 `make signoff` builds from a clean checkout to GDS, writes the hand-off
 views (`make views`), and then runs the whole `signoff run --record` beside
 the project's scripts on the final design: the clock report, the
 pin-referenced modulator timing (`make bus-timing`), the pulse test and scan
 shift on the final netlist, the four-state run and the pulse test on the
-RTL. It fails unless the verdict is SIGNOFF PASS and every script passes.
-`make signoff` runs the flow on `FLOW_THREADS=4` unless told otherwise
+RTL, and then release 1.2's `make signoff-eco`. It fails unless both
+verdicts are SIGNOFF PASS and every script passes. `make signoff` runs the flow on `FLOW_THREADS=4` unless told otherwise
 (`make signoff FLOW_THREADS=8`). `route-4` itself was built on 8 threads:
 about 2.5 hours from synthesis, 80 minutes from the clock tree stage on
 (runs/route-4.rst). A rebuild of commit `1065668` from a clean checkout at
 the default 4 threads took 2 h 37 min for the flow and 33 minutes for the
 sign-off run with the scripts beside it on 10 jobs, and every figure equalled
-runs/signoff.csv (`rebuild-1` in runs/README.rst).
+runs/signoff.csv (`rebuild-1` in runs/README.rst). On a new machine,
+`make finish FLOW_THREADS=8` of commit `4997065` rebuilt `route-4` in 1 h
+30 min, and its whole sign-off run equalled every recorded figure but the
+excepted endpoints, recorded since (`rebuild-2`).
 
 Flow stages (`make synth`, `floorplan`, `place`, `cts`, `route`, `finish`)
 keep each stage's database under `build/flow`, with a stamp of the content
@@ -142,26 +146,30 @@ order, outline, placement and clock tree, and goals derived from the patch.
 its whole sign-off and the project's scripts on it; `make eco-views` writes
 its hand-off views to `build/views_drops`.
 
-Release 1.2 is **not yet released and not signed off**. The fifth run of
-the ECO stage (commit `e77a320`) routed clean, and its whole `signoff run
---record` (commit `e77a320`) passed every check but one: electrical, where
-11 pins at the slow corner reach 1.069 ns of slew against 1 ns, all on the
-net of the `test_mode` port buffer (an `sg13g2_buf_1`), which the patch
-loaded with six copied gates. The stage now gives the new gates a buffer of
-their own behind each port buffer that they read; that change has not been
-routed or signed off yet. `signoff run --release` was not run on release
-1.2, and no release 1.2 commit exists.
+Release 1.2 is **signed off**. It is the sixth run of the ECO stage, on
+`route-4` rebuilt from commit `4997065` on a new machine (a whole sign-off
+run of release 1.1's configuration on the rebuilt database equalled every
+recorded figure but the excepted endpoints, recorded since, commit
+`f72740b`). `make signoff-eco FLOW_THREADS=8` at commit `f72740b` ran the
+ECO (45 minutes to the routed database), its views, its whole `signoff run
+--record` (SIGNOFF PASS, 30 checks passed) and every project script on its
+layout, all passing (runs/eco-2.rst). The release run is recorded in
+runs/release-3.rst. The fifth ECO run had failed electrical on 11 pins of
+the `test_mode` port buffer's net (1.069 ns of slew against 1 ns); the
+sixth gives the copied gates a buffer of their own behind each port buffer.
 
-| Release 1.2 figure (fifth ECO run) | Limit or goal | Measured | Run |
+| Release 1.2 figure | Limit or goal | Measured | Run |
 |---|---|---|---|
-| Slack, every mode, slow and fast | not negative | setup +0.124 ns (slow), hold +0.073 ns (fast, shift), recovery +0.806 ns, removal +0.351 ns | fifth ECO run, whole run, commit `e77a320` |
-| Electrical limits | slew 1 ns, capacitance, fanout 8 | **missed**: 11 pins at up to 1.069 ns of slew (slow corner, every mode) on the `test_mode` buffer's net | same |
-| Frozen and goals | ports, pins, pin order, outline, placement, clock tree kept; at most 280 cells added (302 since commit `c67e465`), 89 removed, none moved, 920 nets | all kept but the 89 swept cells and 10 new sinks listed; 250 added, 89 removed, 2 resized, 0 moved, 613 nets rerouted | same |
+| Slack, every mode, slow and fast | not negative | setup +0.122 ns (slow, SRAM read into `u_dly`), hold +0.072 ns (fast, shift), recovery +0.881 ns (capture, slow), removal +0.353 ns (capture, fast) | sixth ECO run, whole run, `make signoff-eco` at commit `f72740b` |
+| Electrical limits | Liberty and SDC slew, capacitance, fanout 8; port buffers | met at every corner in every mode; worst slew 0.550 ns against 0.595 ns (SRAM address pin, slow) | same |
+| Frozen and goals | ports, pins, pin order, outline, placement, clock tree kept; at most 302 cells added, 89 removed, none moved, at most 920 nets | kept, but for the listed cells; 270 added, 89 removed, 2 resized, 0 moved, 632 nets rerouted | same |
 | Equivalence, gate-level bench | proved; every run on both netlists | equiv and rtl pass (patched synthesis, patched RTL); gatesim 20 of 20 | same |
-| Bench, coverage, mutants (patched RTL) | 10 runs; 90%; 85% of 30 | 15 of 15 items; lines 99.76%, branches 99.22%; 28 of 30, control 20 of 20 | same |
-| Crossings, DRC, LVS, IR | listed; none; 2% | 14 of 14; main decks clean (590 rules); LVS clean; 0.087% / 0.093% | same |
+| Bench, coverage, mutants (patched RTL) | 10 runs; 90%; 85% of 30 | 15 of 15 items; lines 99.75%, branches 99.22%; 28 of 30, control 20 of 20 | same |
+| Crossings, DRC, LVS, IR | listed; none; 2% | 14 of 14; main decks clean (extra decks left out); LVS clean (341,498 instances, 65,593 nets); 0.087% / 0.093% | same |
 | Power, wire | | 119.0 mW (workload, typical); 2.93 m | same |
-| Scripts on the ECO layout | pass | clock report 6 of 6, bus timing, pulse test and scan shift on the final netlist (16 chains, 8,735 flops), four-state and pulse test on the patched RTL passed on the fourth run's layout; on the fifth's only the clock report and bus timing ran, and passed | `make eco-clock-final` and the others, commits `b42db93` and `e77a320` |
+| Clock report | insertion 2.7 ns, skew 0.6 ns, clk_mod leg 0.65 ns | 6 of 6; capture, slow: clk_mod 2.104 to 2.445 ns (skew 0.341), hclk 2.151 to 2.374 ns (0.223), leg 0.608 ns | same, `make eco-clock-final` |
+| Modulator bus and `rst_mod_n` from the clk_mod pin | 0.4 to 3.0 ns after the edge | bus setup +2.541 ns, hold +0.074 ns; reset recovery +2.923 ns, removal +0.423 ns | same, `make eco-bus-timing` |
+| Pulse test, scan shift, four-state | pass | pulse test on the final netlist and the patched RTL (20 captures); 16 chains, 8,735 flops, 633 the longest; no X or Z after reset | same |
 
 Release 1.1 is commit `7937472`, whose message begins "Release 1.1". Its layout is
 `route-4`, signed off by the whole run above; its release run
@@ -202,18 +210,21 @@ rows 14 to 25), and the RTL in `rtl/` stays that of release 1.1.
 
 ## Status
 
-Release 1.2 (runs/eco-2.rst), open: the whole sign-off run of the fifth
-ECO run fails electrical only (slew 1.069 ns at 11 pins on the `test_mode`
-buffer's net, slow corner). The specification, its review, the patch, the
-testbench (10 runs), coverage and mutants on the patched RTL, the ECO stage,
-the frozen table and goals, equivalence, gate-level bench, crossings, DRC,
-LVS and slack in every mode at both corners pass in that run. The project's
-scripts passed on the fourth run's layout (clock report, bus timing, pulse
-test and scan shift on the final netlist, four-state and pulse test on the
-patched RTL), and the clock report and bus timing on the fifth's. The
-others did not run on the fifth's layout, because make started a sixth ECO
-run with the committed fix in their place, which the end of the session
-stopped (runs/eco-2.rst).
+Release 1.2 (runs/eco-2.rst, runs/release-3.rst), signed off: the whole
+sign-off run of the sixth ECO run ends SIGNOFF PASS with 30 checks passed,
+and the project's scripts pass on its layout (clock report, bus timing,
+pulse test and scan shift on the final netlist, four-state and pulse test
+on the patched RTL), all in one `make signoff-eco` at commit `f72740b`.
+The specification, its review (design review, rows 14 to 25), the patch,
+the testbench (10 runs), coverage and mutants on the patched RTL, the ECO
+stage, the frozen table and the goals are in that run. Before it, `route-4`
+was rebuilt on a new machine from committed files (`make finish
+FLOW_THREADS=8`, 1 h 30 min), and a whole sign-off run of release 1.1's
+configuration on it equalled every figure of `runs/signoff.csv` but the
+excepted endpoints (21,678 against 21,746), which the narrowed scan mode
+files had changed after release 1.1's recorded run; that figure was
+recorded again (commit `f72740b`), since a run without `--record`, such as
+a release run, compares the figures with the file.
 
 Since release 1.1, on `route-4`'s layout (no layout change):
 
