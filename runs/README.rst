@@ -184,7 +184,7 @@ that the stage reached does not give.
      - 0 (main decks)
      - 1,103,605
    * - rebuild-2 (recorded in eco-2)
-     - ``make finish FLOW_THREADS=8`` of commit ``4997065`` on a new machine, 1 h 30 min; whole sign-off run of release 1.1's configuration equal to signoff.csv but the excepted endpoints (21,678, recorded since)
+     - ``make finish FLOW_THREADS=8`` of commit ``4997065`` on a new machine, 1 h 30 min; whole sign-off run of release 1.1's configuration equal to signoff.csv but the excepted endpoints (21,678, recorded since); then ``make signoff FLOW_THREADS=8`` from a clean clone of ``2bf8ab3`` with the stages kept: both releases SIGNOFF PASS, every script passing, 64 min, signoff.csv unchanged
      - +0.121
      - 0
      - +0.078 (sign-off, fast corner)

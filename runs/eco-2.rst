@@ -322,7 +322,11 @@ The project's scripts ran in the same ``make signoff-eco`` and all passed:
 
 The release run on the same databases (``signoff run --release``, commit
 ``4ca3aea``) ended SIGNOFF PASS with 31 checks passed, ``record`` among
-them (runs/release-3.rst).
+them (runs/release-3.rst). ``make signoff FLOW_THREADS=8`` from a clean
+clone of commit ``2bf8ab3`` then ran both releases in one go on the same
+databases (every stage and the ECO kept by their stamps): both whole runs
+SIGNOFF PASS, every script passing on both layouts, ``runs/signoff.csv``
+unchanged, 64 minutes.
 
 Failed, or not run
 ------------------

@@ -224,7 +224,13 @@ configuration on it equalled every figure of `runs/signoff.csv` but the
 excepted endpoints (21,678 against 21,746), which the narrowed scan mode
 files had changed after release 1.1's recorded run; that figure was
 recorded again (commit `f72740b`), since a run without `--record`, such as
-a release run, compares the figures with the file.
+a release run, compares the figures with the file. Then `make signoff
+FLOW_THREADS=8` from a clean clone of commit `2bf8ab3`, with `build/`
+back, ran both levels in one go: every flow stage and the ECO kept by their
+content stamps, release 1.1's whole run SIGNOFF PASS (29 passed, record
+written and unchanged), release 1.2's SIGNOFF PASS (30 passed), and every
+project script passing on both layouts: "make signoff: every step passed",
+64 minutes.
 
 Since release 1.1, on `route-4`'s layout (no layout change):
 
