@@ -49,3 +49,10 @@ mode, which ended six rounds without lowering the congestion estimate
 released placement, so it was not changed. CI stays above the 20-minute
 aim.
 
+
+A fourth dry run, of commit ``045c3d8`` (release 1.2 recorded), ran on the
+new machine from a clean clone with an empty home folder and nothing else
+running: ``.ci/run`` passed in 29 minutes (1,736 s). Its global placement
+took 20.0 minutes (scan stitching included), synthesis 1.4. So on an idle
+machine CI takes about 29 minutes, and the 20-minute aim is missed by the
+flow group alone, for the cause above.

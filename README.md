@@ -26,7 +26,7 @@ and is **signed off** too: its whole `signoff run --record` ends SIGNOFF
 PASS and the project's scripts pass on its layout (Releases). Two items stay listed in signoff/pending: the
 kit's extra DRC decks extra0 and extra4, which the whole run leaves out
 because they do not end within a session (runs/drc-1.rst), and the CI time
-(30 minutes against an aim of 20, runs/ci-1.rst).
+(29 minutes on an idle machine against an aim of 20, runs/ci-1.rst).
 runs/route-4.rst gives the run; runs/route-3.rst the classes before it.
 
 ## Targets and results
@@ -92,7 +92,8 @@ placement with its constraint, macro, supply and floorplan checks,
 `signoff run --early` on the placed database and the scan shift on the
 placed netlist. Global placement takes most of the time (17 to 21 minutes on
 an idle machine, 30 with other runs beside it), so CI should take about 28
-minutes on an idle machine; no idle dry run was made. Dry runs from a clean
+minutes on an idle machine; an idle dry run of commit `045c3d8` took 29
+minutes (1,736 s), global placement 20 of them. Dry runs from a clean
 clone with an empty HOME took 45 and 40 minutes (commits `2f29b0e` and
 `5bb474a`) with other flow and sign-off runs beside them, and 30 minutes
 (commit `0da4b50`) with one ECO run beside it (runs/ci-1.rst). CI itself
@@ -277,8 +278,9 @@ Open (each a row of signoff/pending with its figure):
   on route-2's GDS, and on route-4's extra0 ended clean after 4 h 53 min while extra4 had not ended after 5 h 57 min (runs/drc-1.rst), so the
   whole run sets `[decks] extra_rules = false`. The other four extra decks
   ended clean on route-4's GDS.
-- CI took 30 minutes (1,793 s) in a dry run of commit `0da4b50`, against an
-  aim of 20; global placement took 19 of them (runs/ci-1.rst).
+- CI took 29 minutes (1,736 s) in a dry run of commit `045c3d8` on an idle
+  machine, against an aim of 20; global placement took 20 of them
+  (runs/ci-1.rst).
 - Two of the 30 drawn mutants survive (28 of 30 caught, above the 85%
   bar); each is argued below. The route-4 whole run (commit `3347884`)
   caught 27. The third survivor, the clock gate of `u_occ_mod` on the
