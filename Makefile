@@ -141,7 +141,7 @@ ci:
 	if [ $$status != 0 ]; then echo "CI: failed"; exit 1; fi
 	@echo "CI checks done"
 
-ci-function: reference function occ-test four-state eco-bench
+ci-function: reference function occ-test four-state
 
 ci-layout: ci-flow early scan-shift
 

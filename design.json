@@ -80,7 +80,8 @@
       "+test=ahb +scan_clock",
       "+test=settings",
       "+test=frame",
-      "+test=capture"
+      "+test=capture",
+      "+test=drops_clear"
     ]
   },
   "spec": "doc/specification.rst",

@@ -18,6 +18,7 @@ module ahb_regs #(
     output reg          cal_en,
     output reg  [7:0]   delay,
     output reg  [4:0]   window,
+    output reg          status_write,
     input  wire [191:0] coef,
     input  wire [15:0]  windows,
     input  wire [7:0]   drops,
@@ -25,7 +26,7 @@ module ahb_regs #(
     input  wire         cal_running
 );
 
-    localparam [31:0] ID_VALUE = 32'h4C57_0001;
+    localparam [31:0] ID_VALUE = 32'h4C57_0002;
 
     // SEQ and NONSEQ are taken alike, and no register is wider than 8 bits
     wire unused_inputs = &{1'b0, htrans[0], hwdata[31:8]};
@@ -35,7 +36,8 @@ module ahb_regs #(
     wire       transfer = hsel & hready & htrans[1];
     wire       low_block = (haddr[11:6] == 6'd0) & (haddr[5:2] <= 4'd4);
     wire       coef_block = (haddr[11:7] == 5'd0) & haddr[6];
-    wire       writable = (haddr[11:6] == 6'd0) & (haddr[5:4] == 2'd0) & (haddr[3:2] != 2'd0);
+    wire       status_address = (haddr[11:6] == 6'd0) & (haddr[5:2] == 4'd4);
+    wire       writable = ((haddr[11:6] == 6'd0) & (haddr[5:4] == 2'd0) & (haddr[3:2] != 2'd0)) | status_address;
     wire       legal = (hsize == 3'd2) & (haddr[1:0] == 2'd0)
                      & (hwrite ? writable : (low_block | coef_block));
     wire       start_read = transfer & ~hwrite & legal;
@@ -43,6 +45,8 @@ module ahb_regs #(
     wire       start_write = transfer & hwrite & legal;
 
     // Sequence the data phase
+    // A STATUS write has a data phase of its own, so that CAL_EN, DELAY and
+    // WINDOW never take it.
     reg       read_wait;
     reg       error_wait;
     reg       write_phase;
@@ -56,6 +60,7 @@ module ahb_regs #(
             read_wait <= 1'b0;
             error_wait <= 1'b0;
             write_phase <= 1'b0;
+            status_write <= 1'b0;
             read_index <= 5'd0;
             write_index <= 2'd0;
         end else if (read_wait || error_wait) begin
@@ -63,12 +68,14 @@ module ahb_regs #(
             read_wait <= 1'b0;
             error_wait <= 1'b0;
             write_phase <= 1'b0;
+            status_write <= 1'b0;
         end else begin
             hreadyout <= ~(start_read | start_error);
             hresp <= start_error;
             read_wait <= start_read;
             error_wait <= start_error;
-            write_phase <= start_write;
+            write_phase <= start_write & ~status_address;
+            status_write <= start_write & status_address;
             if (transfer) begin
                 read_index <= {haddr[6], haddr[5:2]};
                 write_index <= haddr[3:2];

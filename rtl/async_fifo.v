@@ -6,6 +6,7 @@ module async_fifo (
     input  wire        wr_en,
     input  wire [63:0] wr_data,
     output reg  [7:0]  drops,
+    input  wire        drops_clear,
     input  wire        rclk,
     input  wire        rrst_n,
     output wire        rd_valid,
@@ -64,10 +65,16 @@ module async_fifo (
         end
 
     // Count words dropped on full
+    // A clear restarts the count in its own cycle, and a drop in that cycle
+    // is the first of the new count.
+    wire drop = wr_en & full & read_ready_w;
+
     always @(posedge wclk or negedge wrst_n)
         if (!wrst_n)
             drops <= 8'd0;
-        else if (wr_en && full && read_ready_w && drops != 8'hFF)
+        else if (drops_clear)
+            drops <= {7'd0, drop};
+        else if (drop && drops != 8'hFF)
             drops <= drops + 8'd1;
 
     // Storage, word bits 31:0 in u_ram0 and 63:32 in u_ram1

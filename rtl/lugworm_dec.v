@@ -277,6 +277,7 @@ module lugworm_dec #(
 
     // Output FIFO across the two domains
     wire [7:0]  fifo_drops;
+    wire        m_drops_clear;
     wire        rd_valid;
     wire [63:0] rd_data;
     wire        rd_ready;
@@ -287,6 +288,7 @@ module lugworm_dec #(
         .wr_en    (fifo_wr_en),
         .wr_data  (fifo_wr_data),
         .drops    (fifo_drops),
+        .drops_clear(m_drops_clear),
         .rclk     (hclk_g),
         .rrst_n   (hresetn),
         .rd_valid (rd_valid),
@@ -312,6 +314,7 @@ module lugworm_dec #(
     wire [7:0]   h_drops;
     wire         h_locked;
     wire         h_cal_running;
+    wire         h_drops_clear;
 
     stat_sync u_stat_sync (
         .clk_mod      (clk_mod_g),
@@ -324,6 +327,8 @@ module lugworm_dec #(
         .m_drops      (fifo_drops),
         .m_locked     (capture_tag[7]),
         .m_cal_running(cal_running),
+        .h_drops_clear(h_drops_clear),
+        .m_drops_clear(m_drops_clear),
         .h_coef       (h_coef),
         .h_windows    (h_windows),
         .h_drops      (h_drops),
@@ -348,6 +353,7 @@ module lugworm_dec #(
         .cal_en      (h_cal_en),
         .delay       (h_delay),
         .window      (h_window),
+        .status_write(h_drops_clear),
         .coef        (h_coef),
         .windows     (h_windows),
         .drops       (h_drops),

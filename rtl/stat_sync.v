@@ -11,6 +11,8 @@ module stat_sync (
     input  wire [7:0]   m_drops,
     input  wire         m_locked,
     input  wire         m_cal_running,
+    input  wire         h_drops_clear,
+    output wire         m_drops_clear,
     output reg  [191:0] h_coef,
     output reg  [15:0]  h_windows,
     output reg  [7:0]   h_drops,
@@ -63,6 +65,32 @@ module stat_sync (
         if (send)
             held <= {m_cal_running, m_locked, m_drops, m_windows, m_coef};
 
+    // Synchronise the clear request
+    wire clear_request_m;
+    reg  clear_request;
+
+    sync_2ff #(
+        .STAGES(3)
+    ) u_clear_request_sync (
+        .clk  (clk_mod),
+        .rst_n(rst_mod_n),
+        .d    (clear_request),
+        .q    (clear_request_m)
+    );
+
+    // Take each new clear request for one cycle
+    // The acknowledge is held at 0 while the hclk side is in reset, as the
+    // request is there.
+    reg clear_ack;
+
+    assign m_drops_clear = h_ready_m & (clear_request_m != clear_ack);
+
+    always @(posedge clk_mod or negedge rst_mod_n)
+        if (!rst_mod_n)
+            clear_ack <= 1'b0;
+        else
+            clear_ack <= h_ready_m & clear_request_m;
+
     // hclk side
 
     // Copy of rst_mod_n
@@ -106,6 +134,35 @@ module stat_sync (
             h_drops <= held[215:208];
             h_locked <= held[216];
             h_cal_running <= held[217];
+        end
+
+    // Synchronise the clear acknowledge
+    wire clear_ack_h;
+
+    sync_2ff #(
+        .STAGES(3)
+    ) u_clear_ack_sync (
+        .clk  (hclk),
+        .rst_n(hresetn),
+        .d    (clear_ack),
+        .q    (clear_ack_h)
+    );
+
+    // Send a clear for every STATUS write
+    // A write that comes while a request is in flight, or while the clk_mod
+    // side is in reset, waits as pending and is sent afterwards. The request
+    // is held at 0 while the clk_mod side is in reset, as the acknowledge is.
+    reg  clear_pending;
+    wire clear_idle = (clear_request == clear_ack_h);
+    wire clear_send = mod_ready_h & clear_idle & (clear_pending | h_drops_clear);
+
+    always @(posedge hclk or negedge hresetn)
+        if (!hresetn) begin
+            clear_request <= 1'b0;
+            clear_pending <= 1'b0;
+        end else begin
+            clear_request <= mod_ready_h & (clear_request ^ clear_send);
+            clear_pending <= (clear_pending | h_drops_clear) & ~clear_send;
         end
 
 endmodule

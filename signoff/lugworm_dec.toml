@@ -11,3 +11,10 @@ variant = "base"
 synth = "build/flow/results/ihp-sg13g2/lugworm_dec/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/lugworm_dec/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/lugworm_dec/$variant/6_final.gds"
+
+# The clear of DROPS crosses as a toggle request with an acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stat_sync.clear_request", "u_stat_sync.clear_ack"]
+stages = 3
+reason = "toggle request and acknowledge of the DROPS clear, three stages against the two of the reset copies that flush them"

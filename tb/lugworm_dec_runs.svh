@@ -228,6 +228,36 @@
     check_equal(result_rdata[tags[4]], 1, "CTRL after IDLE and BUSY writes");
     ahb_expect(REG_DELAY, 32'd99, "DELAY after a BUSY write");
 
+    // STATUS takes writes in one cycle, and no other register takes their data
+    note("STATUS writes");
+    tags.delete();
+    tags.push_back(ahb_post(1'b1, REG_STATUS, 32'hFFFF_FFFF));
+    tags.push_back(ahb_post(1'b0, REG_STATUS, 32'd0));
+    tags.push_back(ahb_post(1'b1, REG_STATUS, 32'd0));
+    tags.push_back(ahb_post(1'b1, REG_STATUS, 32'hFFFF_FFFF, 3'd2, SEQ));
+    tags.push_back(ahb_post(1'b0, REG_CTRL, 32'd0));
+    tags.push_back(ahb_post(1'b0, REG_DELAY, 32'd0));
+    tags.push_back(ahb_post(1'b0, REG_WINDOW, 32'd0));
+    tags.push_back(ahb_post(1'b1, REG_STATUS, 32'd0, 3'd2, NONSEQ, 1'b0));
+    tags.push_back(ahb_post(1'b1, REG_STATUS, 32'd0, 3'd2, BUSY));
+    tags.push_back(ahb_post(1'b0, REG_STATUS, 32'd0));
+    ahb_wait(tags[9]);
+    check_shape(tags[0], SHAPE_OKAY, "write STATUS");
+    check_shape(tags[1], SHAPE_READ, "read STATUS right after a write");
+    check_equal(result_rdata[tags[1]][15:8], 0, "DROPS right after a write with nothing dropped");
+    check_shape(tags[2], SHAPE_OKAY, "second write STATUS");
+    check_shape(tags[3], SHAPE_OKAY, "SEQ write STATUS");
+    check_equal(result_rdata[tags[4]], 1, "CTRL after STATUS writes of 0xFFFFFFFF and 0");
+    check_equal(result_rdata[tags[5]], 99, "DELAY after STATUS writes of 0xFFFFFFFF and 0");
+    check_equal(result_rdata[tags[6]], 11, "WINDOW after STATUS writes of 0xFFFFFFFF and 0");
+    check_shape(tags[8], SHAPE_OKAY, "BUSY write STATUS");
+    check_equal(result_rdata[tags[9]][15:8], 0, "DROPS after writes with nothing dropped");
+    tag = ahb_post(1'b1, REG_STATUS, 32'd0, 3'd0);
+    ahb_wait(tag);
+    check_shape(tag, SHAPE_ERROR, "write STATUS with hsize 0");
+    wait_mod_cycles(60);
+    check_status(32'd2, 32'hFFFF_FFFF, "once the clears are through (CAL_EN set, no strobe)");
+
     // Transfers that get the two-cycle ERROR
     note("ERROR responses");
     for (int s = 0; s < 8; s++) begin
@@ -240,7 +270,7 @@
       ahb_wait(tag);
       check_shape(tag, SHAPE_ERROR, $sformatf("read DELAY with hsize %0d", s));
     end
-    error_addr = '{12'h005, 12'h006, 12'h007, 12'h00A, 12'h013, 12'h041, 12'h07F,
+    error_addr = '{12'h005, 12'h006, 12'h007, 12'h00A, 12'h011, 12'h012, 12'h013, 12'h041, 12'h07F,
                    12'h014, 12'h018, 12'h020, 12'h03C, 12'h080, 12'h084, 12'h0FC, 12'h100, 12'h400, 12'h800, 12'hFFC};
     foreach (error_addr[i]) begin
       tag = ahb_post(1'b1, error_addr[i], 32'h0);
@@ -250,7 +280,7 @@
       ahb_wait(tag);
       check_shape(tag, SHAPE_ERROR, $sformatf("read 0x%03h", error_addr[i]));
     end
-    error_addr = '{REG_ID, REG_STATUS, REG_COEF, 12'h07C};
+    error_addr = '{REG_ID, REG_COEF, 12'h044, 12'h07C};
     foreach (error_addr[i]) begin
       tag = ahb_post(1'b1, error_addr[i], 32'hFFFF_FFFF);
       ahb_wait(tag);
@@ -457,6 +487,242 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // FIFO overflow and the DROPS clear
+
+  // Write edge of one word, measured by stepping clk_mod
+  int slot_word = -1;
+  int slot_edge = -1;
+
+  // Last overflow: first word held back, then the missing words
+  int hold_word = 0;
+  int gap_first = 0;
+  int gap_words = 0;
+
+  typedef struct {
+    real accept;
+    int value;
+    bit may_be_old;
+  } drops_read_t;
+  drops_read_t drops_reads [$];
+
+  function automatic real read_bound(real write_end);
+    return write_end + 25.0 * mod_period + 21.0 * hclk_period;
+  endfunction
+
+  // Time of clk_mod edge 'index', the edge at which the driver sets vector 'index'
+  function automatic real edge_time(int index);
+    if (index < mod_cycle) return cycle_time[index % SEL_RING];
+    return cycle_time[(mod_cycle - 1) % SEL_RING] + real'(index - mod_cycle + 1) * mod_period;
+  endfunction
+
+  function automatic int write_edge(int word);
+    return slot_edge + 8 * (word - slot_word);
+  endfunction
+
+  // First drop slot after a time
+  function automatic real next_slot_time(real after);
+    int index = slot_edge + 8 * ((mod_cycle - 1 - slot_edge) / 8);
+    while (edge_time(index) <= after) index += 8;
+    return edge_time(index);
+  endfunction
+
+  // Words of the last gap dropped at 'first_edge' or later, and no later than 'until_ns'
+  function automatic int missing_from(int first_edge, real until_ns = 1.0e30);
+    int count = 0;
+    for (int k = gap_first; k < gap_first + gap_words; k++)
+      if (write_edge(k) >= first_edge && edge_time(write_edge(k)) <= until_ns) count++;
+    return (count > 255) ? 255 : count;
+  endfunction
+
+  // Step clk_mod one edge at a time with the FIFO empty. The edge after which
+  // a new word shows on m_axis is the edge that writes it, and every eighth
+  // edge from there is a drop slot once the FIFO is full.
+  task automatic find_write_edge();
+    int words_before = next_word;
+    ready_mode = READY_ALWAYS;
+    @(posedge clk_mod);
+    mod_clock_hold = 1'b1;
+    wait_hclk(DRAIN_HCLK);
+    slot_edge = -1;
+    for (int step = 0; step < 9 && slot_edge < 0; step++) begin
+      words_before = next_word;
+      mod_clock_hold = 1'b0;
+      @(posedge clk_mod);
+      mod_clock_hold = 1'b1;
+      wait_hclk(DRAIN_HCLK);
+      if (next_word > words_before) begin
+        slot_word = next_word - 1;
+        slot_edge = mod_cycle - 1;
+      end
+    end
+    mod_clock_hold = 1'b0;
+    if (slot_edge < 0) fail("no word written in 9 clk_mod edges with the clock stepped");
+    else if (next_word != words_before + 1) fail($sformatf("%0d words written at one clk_mod edge", next_word - words_before));
+    else note($sformatf("word %0d written at clk_mod edge %0d (%0d cycles after the lock)", slot_word, slot_edge,
+                        slot_edge - lock_cycle));
+  endtask
+
+  // Hold tready low until the FIFO is full and about 'drops' words are dropped
+  task automatic start_overflow(int drops);
+    ready_mode = READY_LOW;
+    wait_hclk(2);
+    hold_word = next_word;
+    drops_reads.delete();
+    wait_mod_cycles((256 + drops) * 8);
+  endtask
+
+  // Raise tready and find the words missing from the stream
+  task automatic end_overflow();
+    int idle;
+    skip_allowed = 1'b1;
+    skip_until_gap = 1'b1;
+    skip_limit = MAX_SKIP;
+    last_skip = 0;
+    ready_mode = READY_ALWAYS;
+    while (skip_allowed && next_word <= hold_word + 400) @(posedge hclk);
+    if (skip_allowed) begin
+      fail("no gap in the stream after the FIFO overflowed");
+      skip_allowed = 1'b0;
+      skip_until_gap = 1'b0;
+      gap_first = next_word;
+      gap_words = 0;
+      return;
+    end
+    gap_first = resume_word - last_skip;
+    gap_words = last_skip;
+    note($sformatf("%0d words kept, words %0d to %0d missing", gap_first - hold_word, gap_first, resume_word - 1));
+    if (gap_first - hold_word < 256)
+      fail($sformatf("only %0d words kept with tready low, expected at least 256", gap_first - hold_word));
+
+    // Let the words written meanwhile drain, so that the next overflow starts
+    // from a nearly empty FIFO
+    idle = 0;
+    while (idle < 3) begin
+      @(posedge hclk);
+      idle = (m_axis_tvalid === 1'b1) ? 0 : idle + 1;
+    end
+  endtask
+
+  task automatic read_drops(output logic [31:0] status, output real accept);
+    int tag = ahb_post(1'b0, REG_STATUS, 32'd0);
+    ahb_wait(tag);
+    check_shape(tag, SHAPE_READ, "read STATUS");
+    status = result_rdata[tag];
+    accept = accept_time[tag];
+  endtask
+
+  // Read STATUS accepted no earlier than a time and keep the count for the check
+  task automatic read_drops_from(real not_before, bit may_be_old, output int value);
+    logic [31:0] status;
+    drops_read_t entry;
+    if ($realtime < not_before - hclk_period) #(not_before - hclk_period - $realtime);
+    read_drops(status, entry.accept);
+    if (entry.accept < not_before) fail($sformatf("bench: STATUS read accepted at %0.1f ns, before %0.1f ns", entry.accept, not_before));
+    entry.value = status[15:8];
+    entry.may_be_old = may_be_old;
+    drops_reads.push_back(entry);
+    value = entry.value;
+  endtask
+
+  // Whether a read fits a count restarted at a clear edge. The read shows a
+  // snapshot no older than the status crossing allows, or the old count.
+  function automatic bit read_fits(drops_read_t read, int clear_edge, int old_count);
+    int upper = missing_from(clear_edge, read.accept + 2.0 * hclk_period);
+    int lower = missing_from(clear_edge, read.accept - 16.0 * (mod_period + hclk_period));
+    if (read.value >= lower && read.value <= upper) return 1'b1;
+    return read.may_be_old && read.value >= old_count;
+  endfunction
+
+  // The count after an overflow must equal the words missing from some clear
+  // edge in a time range on, and every read taken since must fit that edge
+  function automatic int check_clear(string what, real from_ns, real to_ns, int drops, int old_count);
+    int first;
+    int last;
+    int chosen = -1;
+    int fitting = 0;
+    bit fits;
+    string counts = "";
+    string reads = "";
+    string slots = "";
+    last = mod_cycle - 1;
+    while (last > 0 && edge_time(last) > to_ns) last--;
+    first = last;
+    while (first > 0 && edge_time(first - 1) >= from_ns) first--;
+    if (edge_time(first) < from_ns || first > last) begin
+      fail($sformatf("bench: %s: no clk_mod edge from %0.1f to %0.1f ns", what, from_ns, to_ns));
+      return -1;
+    end
+    for (int c = first; c <= last; c++) begin
+      fits = (missing_from(c) == drops);
+      foreach (drops_reads[i]) if (!read_fits(drops_reads[i], c, old_count)) fits = 1'b0;
+      counts = {counts, $sformatf(" %0d", missing_from(c))};
+      if (fits) begin
+        fitting++;
+        if (chosen < 0) chosen = c;
+        if ((c - slot_edge) % 8 == 0) slots = ", one of them on a drop slot";
+      end
+    end
+    if (fitting == 0) begin
+      foreach (drops_reads[i])
+        reads = {reads, $sformatf(" %0d (accepted %0.1f ns%s)", drops_reads[i].value, drops_reads[i].accept,
+                                  drops_reads[i].may_be_old ? ", may be old" : "")};
+      fail($sformatf("%s: DROPS %0d and reads%s fit no clear cycle ending %0.1f to %0.1f ns; words missing from each edge on:%s",
+                     what, drops, reads, from_ns, to_ns, counts));
+    end else
+      note($sformatf("%s: DROPS %0d fits %0d of %0d clear edges, the first at %0.1f ns%s", what, drops, fitting,
+                     last - first + 1, edge_time(chosen), slots));
+    return chosen;
+  endfunction
+
+  // Wait for the hclk edge after which a STATUS write posted at once ends its
+  // data phase 'low' to 'high' ns before a drop slot. 'later' counts transfers
+  // posted before the one aimed.
+  task automatic aim_write(real low, real high, int later, output real write_end);
+    real slot;
+    forever begin
+      @(posedge hclk);
+      #1.0;
+      write_end = hclk_rise + real'(3 + later) * hclk_period;
+      slot = next_slot_time(write_end);
+      if (slot - write_end >= low && slot - write_end < high) break;
+    end
+  endtask
+
+  function automatic void check_write_end(int tag, real expected, string what);
+    check_shape(tag, SHAPE_OKAY, what);
+    if (result_time[tag] < expected - 0.01 || result_time[tag] > expected + 0.01)
+      fail($sformatf("bench: %s ended at %0.1f ns, aimed at %0.1f ns", what, result_time[tag], expected));
+  endfunction
+
+  // Read STATUS after an hresetn until the snapshot is back and a read is
+  // accepted at 'settle_ns' or later. A read of 0 comes before the first
+  // refresh, and the counts shown must follow the allowed ones in order.
+  task automatic poll_drops(string what, int allowed [$], real settle_ns, output int value);
+    logic [31:0] status;
+    real accept;
+    int stage = 0;
+    int reads = 0;
+    bit found;
+    value = -1;
+    do begin
+      wait_hclk(3);
+      read_drops(status, accept);
+      reads++;
+      if (status == 32'd0) continue;
+      found = 1'b0;
+      for (int i = stage; i < allowed.size() && !found; i++)
+        if (status[15:8] == allowed[i]) begin
+          stage = i;
+          found = 1'b1;
+        end
+      if (!found) fail($sformatf("%s: STATUS 0x%08h at %0.1f ns, DROPS expected%s from here on", what, status,
+                                 accept, count_list(allowed[stage:$])));
+      value = status[15:8];
+    end while ((accept < settle_ns || status == 32'd0) && reads < 200);
+    if (status[0] !== 1'b1) fail($sformatf("%s: STATUS 0x%08h at %0.1f ns, LOCKED expected", what, status, accept));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Settings changed while running
 
   task automatic run_settings();
@@ -614,6 +880,30 @@
   // ---------------------------------------------------------------------------
   // rst_mod_n alone in mid-traffic
 
+  // Release rst_mod_n with a STATUS write taken at the first hclk edge after it
+  task automatic release_mod_writing_status();
+    int tag;
+    real release_time;
+    master_enable = 1'b0;
+    tag = ahb_post(1'b1, REG_STATUS, 32'hFFFF_FFFF);
+
+    // rst_mod_n rises at the next clk_mod edge; pick one with an hclk edge before it
+    forever begin
+      @(posedge clk_mod);
+      #0.1;
+      if (hclk_rise + hclk_period < $realtime + mod_period - 0.1) break;
+    end
+    mod_release_request = 1'b1;
+    master_enable = 1'b1;
+    wait (!mod_release_request);
+    release_time = $realtime;
+    ahb_wait(tag);
+    check_shape(tag, SHAPE_OKAY, "STATUS write in the first hclk cycle after rst_mod_n");
+    if (accept_time[tag] < release_time || accept_time[tag] > release_time + hclk_period)
+      fail($sformatf("bench: STATUS write accepted at %0.1f ns, rst_mod_n released at %0.1f ns", accept_time[tag],
+                     release_time));
+  endtask
+
   task automatic run_reset_mod();
     int coef [ELEMENTS];
     int seen;
@@ -647,16 +937,18 @@
     ahb_expect(REG_DELAY, delay_reset - 2, "DELAY during rst_mod_n");
     ahb_write(REG_WINDOW, 32'd5);
     ahb_expect(REG_WINDOW, 32'd5, "WINDOW written during rst_mod_n");
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
     wait_hclk(20);
     ready_mode = READY_ALWAYS;
     wait_hclk(20);
     if (stale_allowed) fail("the word presented at rst_mod_n did not complete");
     wait_hclk(20);
 
-    // Release with a strobe in the first cycle; later strobes are ignored
+    // Release with a strobe in the first cycle and a STATUS write in the first
+    // hclk cycle; later strobes are ignored
     note("release with mod_frame in the first cycle");
     frame_first = 0;
-    release_mod();
+    release_mod_writing_status();
     wait_cycle(120);
     check_status(32'd3, 32'hFFFF_FFFF, "after rst_mod_n, calibration enabled again before the first correlation sample");
     check_coef_zero("after rst_mod_n");
@@ -697,6 +989,53 @@
   // ---------------------------------------------------------------------------
   // hresetn alone in mid-traffic
 
+  // Lose the AHB master's transfers and the stream's words to an hresetn
+  task automatic hresetn_lose_words();
+    master_enable = 1'b0;
+    ahb_queue.delete();
+    address_valid = 1'b0;
+    data_valid = 1'b0;
+    skip_allowed = 1'b1;
+    skip_until_gap = 1'b0;
+    skip_limit = MAX_SKIP;
+    stale_allowed = 1'b0;
+  endtask
+
+  // Pulse hresetn with the bus idle: within one cycle, or over some hclk edges
+  task automatic pulse_hresetn(int cycles);
+    @(posedge hclk);
+    #2.0;
+    hresetn = 1'b0;
+    skip_allowed = 1'b1;
+    skip_until_gap = 1'b0;
+    skip_limit = MAX_SKIP;
+    if (cycles == 0) #2.0;
+    else begin
+      repeat (cycles) @(posedge hclk);
+      #1.0;
+    end
+    hresetn = 1'b1;
+  endtask
+
+  // STATUS write, then hresetn a given time after its data phase ends
+  task automatic status_write_then_hresetn(real delay, int low_cycles, output real write_end);
+    int tag;
+    @(posedge hclk);
+    #1.0;
+    write_end = hclk_rise + 3.0 * hclk_period;
+    tag = ahb_post(1'b1, REG_STATUS, 32'd0);
+    #(write_end + delay - $realtime);
+    if (!result_time.exists(tag)) fail("bench: STATUS write not ended before hresetn");
+    else check_write_end(tag, write_end, "STATUS write before hresetn");
+    hresetn = 1'b0;
+    hresetn_lose_words();
+    note($sformatf("hresetn asserted %0.1f ns after the STATUS write", $realtime - write_end));
+    wait_hclk(low_cycles);
+    @(posedge hclk);
+    h_release_request = 1'b1;
+    wait (!h_release_request);
+  endtask
+
   task automatic run_reset_h();
     int coef [ELEMENTS];
     int seen;
@@ -704,6 +1043,12 @@
     int tag_read;
     int tag_during;
     logic [31:0] status;
+    int drops;
+    int kept;
+    int value;
+    int allowed [$];
+    real write_end;
+    real release_time;
     watchdog_ns = 400000.0;
     use_modulator(injected, 4.0, 0.0, 32'h5EED_0005);
     frame_first = 0;
@@ -770,6 +1115,65 @@
     check_status(32'h0001_0001, 32'hFFFF_FF03, "three windows after hresetn");
     if (skip_allowed) fail("no word arrived after hresetn");
     note($sformatf("stream resumed after %0d lost words, %0d words in total", last_skip, words_this_epoch));
+
+    // DROPS across hresetn, from an overflow with no clear
+    note("hresetn against a clear just sent");
+    ready_mode = READY_ALWAYS;
+    wait_hclk(20);
+    start_overflow(12);
+    end_overflow();
+    wait_mod_cycles(40);
+    ahb_read(REG_STATUS, status);
+    drops = status[15:8];
+    if (drops != gap_words) fail($sformatf("DROPS reads %0d but %0d words are missing from the stream", drops, gap_words));
+
+    // hresetn 1 ns after the write: the clear may be lost
+    status_write_then_hresetn(1.0, 3, write_end);
+    allowed = '{drops, 0};
+    poll_drops("after hresetn 1 ns after a STATUS write", allowed, write_end + 60.0 * hclk_period, kept);
+    note($sformatf("DROPS %0d after the early hresetn (%0d before)", kept, drops));
+
+    // STATUS write in the first cycle after hresetn, sent once the hclk copy
+    // of rst_mod_n leaves its hold
+    note("STATUS write in the first cycle after hresetn");
+    @(posedge hclk);
+    #(hclk_period * 0.3);
+    hresetn = 1'b0;
+    hresetn_lose_words();
+    wait_hclk(3);
+    tag_write = ahb_post(1'b1, REG_STATUS, 32'hFFFF_FFFF);
+    tag_read = ahb_post(1'b0, REG_STATUS, 32'd0);
+    @(posedge hclk);
+    h_release_request = 1'b1;
+    wait (!h_release_request);
+    release_time = $realtime;
+    ahb_wait(tag_read);
+    check_shape(tag_write, SHAPE_OKAY, "STATUS write in the first cycle after hresetn");
+    check_shape(tag_read, SHAPE_READ, "STATUS read in the second cycle after hresetn");
+    if (result_rdata[tag_read] != 32'd0 && result_rdata[tag_read][15:8] != kept)
+      fail($sformatf("STATUS 0x%08h in the second cycle after hresetn, expected 0 or DROPS %0d", result_rdata[tag_read], kept));
+    if (accept_time[tag_write] > release_time + 1.5 * hclk_period)
+      fail($sformatf("bench: STATUS write accepted at %0.1f ns, hresetn released at %0.1f ns", accept_time[tag_write],
+                     release_time));
+    allowed = '{kept, 0};
+    poll_drops("STATUS write in the first cycle after hresetn", allowed,
+               read_bound(release_time + 16.0 * hclk_period), value);
+    if (value != 0) fail($sformatf("DROPS %0d once the clear from the first cycle after hresetn is through, expected 0", value));
+
+    // hresetn 4 clk_mod cycles plus 1 hclk cycle after the write: the clear is carried out
+    note("hresetn against a clear in flight");
+    start_overflow(12);
+    end_overflow();
+    wait_mod_cycles(40);
+    ahb_read(REG_STATUS, status);
+    drops = status[15:8];
+    if (drops != gap_words) fail($sformatf("DROPS reads %0d but %0d words are missing from the stream", drops, gap_words));
+    status_write_then_hresetn(4.0 * mod_period + hclk_period + 0.5, 2, write_end);
+    allowed = '{drops, 0};
+    poll_drops("after hresetn 4 clk_mod plus 1 hclk cycles after a STATUS write", allowed, read_bound(write_end), value);
+    if (value != 0) fail($sformatf("DROPS %0d after the read bound of a STATUS write that hresetn met in flight, expected 0", value));
+    wait_hclk(20);
+    if (skip_allowed) fail("no word arrived after the last hresetn");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1249,4 +1653,128 @@
       if (words[w] !== expected) fail($sformatf("capture datapath word %0d: expected %s, got %s", w, hex64(expected),
                                                hex64(words[w])));
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DROPS cleared by STATUS writes while the FIFO overflows
+
+  // One overflow with a STATUS write and a read right after it, aimed so that
+  // a drop slot falls 'low' to 'high' ns after the end of the write
+  task automatic clear_in_overflow(string what, real low, real high, int drops_after, output int drops);
+    logic [31:0] status;
+    real accept;
+    real write_end;
+    int old_count;
+    int value;
+    int tag_write;
+    int tag_read;
+    drops_read_t right_after;
+    note(what);
+    start_overflow(12);
+    read_drops(status, accept);
+    old_count = status[15:8];
+    if (old_count == 0) fail($sformatf("%s: DROPS 0 with the FIFO full", what));
+
+    aim_write(low, high, 0, write_end);
+    tag_write = ahb_post(1'b1, REG_STATUS, 32'hFFFF_FFFF);
+    tag_read = ahb_post(1'b0, REG_STATUS, 32'd0);
+    ahb_wait(tag_read);
+    check_write_end(tag_write, write_end, {what, ", STATUS write"});
+    check_shape(tag_read, SHAPE_READ, {what, ", read right after the write"});
+    right_after.accept = accept_time[tag_read];
+    right_after.value = result_rdata[tag_read][15:8];
+    right_after.may_be_old = 1'b1;
+    drops_reads.push_back(right_after);
+    note($sformatf("DROPS %0d before the write, %0d in the read right after it", old_count, result_rdata[tag_read][15:8]));
+
+    // The read bound: from here on the new count shows
+    read_drops_from(read_bound(write_end), 1'b0, value);
+    note($sformatf("DROPS %0d at the read bound", value));
+    wait_mod_cycles(8 * drops_after);
+    if (drops_after > 255) begin
+      read_drops_from($realtime, 1'b0, value);
+      if (value != 255) fail($sformatf("%s: DROPS %0d after more than 255 drops since the clear, expected 255", what, value));
+    end
+
+    end_overflow();
+    wait_mod_cycles(40);
+    read_drops(status, accept);
+    drops = status[15:8];
+    void'(check_clear(what, write_end + 3.0 * mod_period, write_end + 4.0 * mod_period + hclk_period, drops, old_count));
+  endtask
+
+  task automatic run_drops_clear();
+    logic [31:0] status;
+    real accept;
+    real write_end;
+    real last_end;
+    int tags [$];
+    int drops;
+    int value;
+    int old_count;
+    int allowed [$];
+    watchdog_ns = 400000.0;
+    use_modulator(no_error, 0.0, 5.0, 32'h5EED_0008);
+    frame_first = 0;
+    ready_mode = READY_ALWAYS;
+    reset_all();
+    release_mod();
+    wait_cycle(300);
+
+    // A clear with nothing dropped leaves 0
+    note("STATUS write with nothing dropped");
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    wait_mod_cycles(60);
+    check_status(32'd1, 32'h0000_FF01, "after a STATUS write with nothing dropped");
+    find_write_edge();
+    wait_mod_cycles(40);
+
+    // Clear windows between two drop slots and around one, at two phases of
+    // hclk against clk_mod, as the clear cycle can end at any edge of its window
+    clear_in_overflow("clear between drop slots", 45.0, 55.0, 12, drops);
+    clear_in_overflow("clear meeting a drop slot", 24.0, 34.0, 12, drops);
+    hclk_shift = 5.0;
+    wait_hclk(2);
+    clear_in_overflow("clear meeting a drop slot, hclk moved by 5 ns", 24.0, 34.0, 12, drops);
+
+    // Back-to-back writes, then one more after a drop slot that only the first clears could count
+    note("back-to-back STATUS writes");
+    start_overflow(12);
+    read_drops(status, accept);
+    old_count = status[15:8];
+    aim_write(45.0, 55.0, 1, write_end);
+    tags.delete();
+    tags.push_back(ahb_post(1'b1, REG_STATUS, 32'd0));
+    tags.push_back(ahb_post(1'b1, REG_STATUS, 32'd0));
+    repeat (5) tags.push_back(ahb_post(1'b0, REG_ID, 32'd0, 3'd2, IDLE));
+    tags.push_back(ahb_post(1'b1, REG_STATUS, 32'd0));
+    ahb_wait(tags[7]);
+    check_write_end(tags[1], write_end, "second of two back-to-back STATUS writes");
+    check_shape(tags[0], SHAPE_OKAY, "first of two back-to-back STATUS writes");
+    check_shape(tags[7], SHAPE_OKAY, "STATUS write six cycles later");
+    last_end = result_time[tags[7]];
+    read_drops_from(read_bound(last_end), 1'b0, value);
+    wait_mod_cycles(8 * 12);
+    end_overflow();
+    wait_mod_cycles(40);
+    read_drops(status, accept);
+    drops = status[15:8];
+    void'(check_clear("back-to-back STATUS writes", last_end + 0.1, drops_reads[0].accept, drops, old_count));
+
+    // Short hresetn pulses leave the count alone
+    note($sformatf("hresetn pulses with DROPS at %0d", drops));
+    if (drops == 0) fail("bench: DROPS 0 before the hresetn pulses");
+    pulse_hresetn(0);
+    wait_hclk(30);
+    pulse_hresetn(1);
+    wait_hclk(30);
+    pulse_hresetn(3);
+    allowed = '{drops};
+    poll_drops("after hresetn pulses", allowed, $realtime + 60.0 * hclk_period, value);
+    wait_hclk(20);
+    if (skip_allowed) fail("no word arrived after the hresetn pulses");
+
+    // A clear, then saturation
+    clear_in_overflow("saturation after a clear", 45.0, 55.0, 270, drops);
+    if (drops != 255) fail($sformatf("DROPS %0d after the saturating overflow, expected 255", drops));
   endtask

@@ -20,7 +20,7 @@ module lugworm_dec_tb;
   localparam logic [11:0] REG_WINDOW = 12'h00C;
   localparam logic [11:0] REG_STATUS = 12'h010;
   localparam logic [11:0] REG_COEF = 12'h040;
-  localparam logic [31:0] ID_VALUE = 32'h4C57_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4C57_0002;
 
   // AHB transfer types and data-phase shapes: a leading 1, then {hreadyout, hresp} per cycle
   localparam logic [1:0] IDLE = 2'b00;
@@ -168,13 +168,17 @@ module lugworm_dec_tb;
     end
   end
 
+  // A run can move hclk against clk_mod once by stretching one low phase
+  real hclk_shift = 0.0;
+
   initial begin
     #1.7;
     forever begin
       hclk = 1'b1;
       #(hclk_period / 2.0);
       hclk = 1'b0;
-      #(hclk_period / 2.0);
+      #(hclk_period / 2.0 + hclk_shift);
+      hclk_shift = 0.0;
     end
   end
 
@@ -420,6 +424,8 @@ module lugworm_dec_tb;
 
   int result_shape [int];
   logic [31:0] result_rdata [int];
+  real accept_time [int];
+  real result_time [int];
 
   function automatic ahb_request_t idle_request();
     ahb_request_t request;
@@ -461,9 +467,11 @@ module lugworm_dec_tb;
           data_shape = (data_shape << 2) | {30'd0, ahb_hreadyout, ahb_hresp};
           result_shape[data_phase.tag] = data_shape;
           result_rdata[data_phase.tag] = ahb_hrdata;
+          result_time[data_phase.tag] = $realtime;
         end
 
         // Address phase taken at this edge moves to its data phase
+        if (address_valid) accept_time[address_phase.tag] = $realtime;
         data_valid = address_valid && address_phase.sel;
         data_phase = address_phase;
         data_cycles = 0;
@@ -1005,6 +1013,7 @@ module lugworm_dec_tb;
   int skip_limit = 0;
   int skipped_total = 0;
   int last_skip = 0;
+  int resume_word = 0;
   int latency_word = -1;
   real latency_present_time = 0.0;
   int handshakes_in_window = 0;
@@ -1110,6 +1119,7 @@ module lugworm_dec_tb;
         found = next_word;
       end
       last_skip = found - next_word;
+      resume_word = found;
       skipped_total += last_skip;
       for (int m = 4 * next_word; m < 4 * found; m++) predictor_sample(m, 1'b0);
       compared_next = 4 * found;
@@ -1339,6 +1349,7 @@ module lugworm_dec_tb;
       "settings": run_settings();
       "frame": run_frame();
       "capture": run_capture();
+      "drops_clear": run_drops_clear();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -229,7 +229,7 @@ module four_state_tb;
     task read_all(input [8*16-1:0] when);
         begin
             ahb_read(12'h000, value);
-            if (value !== 32'h4C57_0001)
+            if (value !== 32'h4C57_0002)
                 fail("ID reads a wrong value");
             ahb_read(12'h004, value);
             ahb_read(12'h008, value);
