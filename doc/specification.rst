@@ -639,6 +639,111 @@ for the removal from the ``clk_mod`` pin then adds the common delay at the
 root.
 
 
+Clock gating
+------------
+
+Release 2.0 clocks a register group only in the cycles in which it can
+load. Each group is chosen by an enable that the design already has, so the
+gated design loads exactly what the ungated one did, and every gate is a
+``clock_gate`` wrapper around ``sg13g2_lgcp_1``. The table lists the groups
+with their flops and their share of release 1.2's power on the workload
+(sign-off power of the sixth ECO run, typical corner, flops only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit and gate
+     - Registers
+     - Flops
+     - Enable (clock domain)
+     - Flop power before
+   * - ``g_tree[k].u_tree.u_coef_gate``, one for each tree
+     - ``shadow`` and ``active`` of the 16 elements
+     - 8 x 384
+     - ``bc_valid | bc_commit`` of that tree (clk_mod)
+     - 15.39 mW
+   * - ``u_dly.u_vec_gate``
+     - ``vec_out``
+     - 128
+     - ``read_window_q``, the read window one cycle later (clk_mod)
+     - 0.98 mW
+   * - ``u_use_count.u_vec_gate``
+     - ``vec_q``
+     - 128
+     - tag indices 2 and 3 while locked (clk_mod)
+     - 1.06 mW
+   * - ``u_estimator.u_status_gate``
+     - ``shadow``, ``coef_flat``, ``windows``
+     - 400
+     - ``est_valid | est_commit`` (clk_mod)
+     - 2.00 mW
+   * - ``u_stat_sync.u_held_gate``
+     - ``held``
+     - 218
+     - ``send`` (clk_mod)
+     - 1.09 mW
+   * - ``u_stat_sync.u_take_gate``
+     - ``ack`` and the hclk status copy
+     - 219
+     - ``take`` (hclk)
+     - 0.95 mW
+
+That is 4,165 of the 8,751 flops. Each gate's enable is formed from
+registers of its own clock domain: the broadcast registers of
+``u_bcast``, the capture tag of ``u_capture``, the estimator's outputs, and
+the two sides of the status handshake behind their synchronisers.
+
+The four delay-line macros are written in every cycle but read only for the
+use counter's aligned interval. The use counter counts the vectors that
+reach ``vec_q`` with tag indices 2 and 3, which left the macros two cycles
+earlier, so ``B_MEN`` and ``B_REN`` are high only while the capture tag is
+locked and shows index 0 or 1 (``read_window``), two reads in 128 cycles.
+The read address still advances in every cycle, so a change of DELAY acts
+as before.
+
+The gated groups keep their function in these cases:
+
+- Reset. Every gated register but ``held`` has an asynchronous reset, which
+  acts with the clock stopped. After a reset each enable comes from
+  registers that are cleared, so each gate stays closed until the first
+  event, and the latch of the gate is transparent during the low phase
+  ahead of the edge, so the first load after reset is taken in the cycle of
+  its enable.
+- Coefficient switch. ``bc_commit`` reaches all eight trees through the
+  same three registers, and each tree's gate opens on its own copy, so all
+  eight phases take their new coefficients on the same edge as before.
+- Status copy. The estimator's ``shadow`` shifts only in the 16 cycles in
+  which a coefficient goes out and at the commit, so it holds the whole load
+  when ``coef_flat`` takes it. The commit's own shift is taken after that.
+- Scan. The flow replaces every gate outside the clock controllers with
+  ``sg13g2_slgcp_1`` and ties its ``SCE`` to ``scan_en``. In shift mode the
+  gates are open, so every gated register shifts. In capture mode
+  ``scan_en`` is low and the functional enables act, so at-speed capture
+  tests the enables and the gates.
+
+Gate placement and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate stands at the root of its group. ``clock_trunk.tcl`` finds the gates
+on each controller's clock net, moves each one beside the tap buffer of the
+eighth that holds the centre of its registers (the hclk tap for the hclk
+gate) and feeds it from the same trunk net as that tap buffer. The tree
+builder then builds a leaf tree below each gate as below each tap, and
+``clock_balance.tcl`` pads gates and taps alike to one mean latency. A gate
+takes about 0.2 ns at the slow corner where a tap buffer takes about
+0.1 ns, but its leaf tree is one level shallower (at most 384 registers
+against about 1,000), so the gated groups start close to the taps and need
+little padding. Insertion and skew keep the budgets of the clock tree
+(2.7 ns, 0.6 ns), which ``scripts/clock_report.sh`` measures in every mode
+at both corners with the gates in the paths.
+
+The gating checks (enable against the gate's clock, setup and hold from the
+cell's Liberty) are timed by sign-off in every mode at both corners. An
+enable leaves a register at the leaf of the tree and reaches a gate near
+the trunk, so it loses the leaf tree's latency (about 0.7 ns) on setup and
+gains it on hold.
+
+
 Timing budget
 -------------
 

@@ -23,6 +23,15 @@ module corr_tree #(
     // operand is an unsigned 12-bit value and no element count is needed.
     localparam [16:0] OFFSET = 17'd114704;
 
+    // Clock the coefficient copies only while the broadcast loads or commits
+    wire coef_clk;
+
+    clock_gate u_coef_gate (
+        .clk      (clk),
+        .enable   (bc_valid | bc_commit),
+        .gated_clk(coef_clk)
+    );
+
     // Operands m_e
     wire [191:0] operands;
 
@@ -33,14 +42,14 @@ module corr_tree #(
             reg [11:0] active;
 
             // Load the shadow copy from the broadcast bus
-            always @(posedge clk or negedge rst_n)
+            always @(posedge coef_clk or negedge rst_n)
                 if (!rst_n)
                     shadow <= 12'd0;
                 else if (bc_valid && bc_index == e)
                     shadow <= bc_coef;
 
             // Switch every element at the commit pulse
-            always @(posedge clk or negedge rst_n)
+            always @(posedge coef_clk or negedge rst_n)
                 if (!rst_n)
                     active <= 12'd0;
                 else if (bc_commit)

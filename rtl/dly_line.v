@@ -4,6 +4,7 @@ module dly_line (
     input  wire         clk,
     input  wire         rst_n,
     input  wire [127:0] vec_in,
+    input  wire [7:0]   tag,
     input  wire [7:0]   delay,
     output reg  [127:0] vec_out
 );
@@ -24,6 +25,18 @@ module dly_line (
             read_addr <= write_next - delay;
         end
 
+    // Read only for the use counter's aligned interval. Its vectors reach vec_out
+    // two cycles after the read, while the tag shows indices 2 and 3, so the
+    // macros are read while the tag shows indices 0 and 1.
+    wire read_window = tag[7] & (tag[6:1] == 6'd0);
+    reg  read_window_q;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            read_window_q <= 1'b0;
+        else
+            read_window_q <= read_window;
+
     // Four macros for phases 0-1, 2-3, 4-5 and 6-7
     wire [127:0] read_data;
 
@@ -36,7 +49,7 @@ module dly_line (
                 .a_addr(write_addr),
                 .a_din (vec_in[32*b +: 32]),
                 .b_clk (clk),
-                .b_ren (1'b1),
+                .b_ren (read_window),
                 .b_addr(read_addr),
                 .b_dout(read_data[32*b +: 32])
             );
@@ -44,8 +57,16 @@ module dly_line (
     endgenerate
 
     // Register the read data at the macro pins, because the macro clock-to-output
-    // takes most of the cycle
-    always @(posedge clk or negedge rst_n)
+    // takes most of the cycle. The register is clocked only after a read.
+    wire vec_clk;
+
+    clock_gate u_vec_gate (
+        .clk      (clk),
+        .enable   (read_window_q),
+        .gated_clk(vec_clk)
+    );
+
+    always @(posedge vec_clk or negedge rst_n)
         if (!rst_n)
             vec_out <= 128'd0;
         else

@@ -316,10 +316,20 @@ module estimator (
             est_commit <= est_valid && est_index == 4'd15;
         end
 
-    // Keep a status copy: a delay line of the load, taken whole at the commit
+    // Keep a status copy: a delay line of the load, taken whole at the commit.
+    // Its clock runs only while the 16 coefficients go out and at the commit,
+    // so the shadow holds the load, last coefficient on top, when it is taken.
+    wire status_clk;
+
+    clock_gate u_status_gate (
+        .clk      (clk),
+        .enable   (est_valid | est_commit),
+        .gated_clk(status_clk)
+    );
+
     reg [191:0] shadow;
 
-    always @(posedge clk or negedge rst_n)
+    always @(posedge status_clk or negedge rst_n)
         if (!rst_n) begin
             shadow <= 192'd0;
             coef_flat <= 192'd0;

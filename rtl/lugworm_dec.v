@@ -210,6 +210,7 @@ module lugworm_dec #(
         .clk    (clk_mod_g),
         .rst_n  (rst_mod_n),
         .vec_in (sel_q),
+        .tag    (capture_tag),
         .delay  (m_delay),
         .vec_out(aligned_sel)
     );

@@ -60,10 +60,16 @@ module stat_sync (
     // No reset here: a reset would change the word at an arbitrary time while
     // the hclk side may be taking it.
     reg [217:0] held;
+    wire        held_clk;
 
-    always @(posedge clk_mod)
-        if (send)
-            held <= {m_cal_running, m_locked, m_drops, m_windows, m_coef};
+    clock_gate u_held_gate (
+        .clk      (clk_mod),
+        .enable   (send),
+        .gated_clk(held_clk)
+    );
+
+    always @(posedge held_clk)
+        held <= {m_cal_running, m_locked, m_drops, m_windows, m_coef};
 
     // Synchronise the clear request
     wire clear_request_m;
@@ -118,8 +124,15 @@ module stat_sync (
 
     // Take the snapshot
     wire take = mod_ready_h & (request_h != ack);
+    wire take_clk;
 
-    always @(posedge hclk or negedge hresetn)
+    clock_gate u_take_gate (
+        .clk      (hclk),
+        .enable   (take),
+        .gated_clk(take_clk)
+    );
+
+    always @(posedge take_clk or negedge hresetn)
         if (!hresetn) begin
             ack <= 1'b0;
             h_coef <= 192'd0;
@@ -127,7 +140,7 @@ module stat_sync (
             h_drops <= 8'd0;
             h_locked <= 1'b0;
             h_cal_running <= 1'b0;
-        end else if (take) begin
+        end else begin
             ack <= request_h;
             h_coef <= held[191:0];
             h_windows <= held[207:192];

@@ -15,13 +15,25 @@ module use_count (
     reg [7:0]   tag_q;
 
     always @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-            vec_q <= 128'd0;
+        if (!rst_n)
             tag_q <= 8'd0;
-        end else begin
-            vec_q <= vec;
+        else
             tag_q <= tag;
-        end
+
+    // Take vec only for tag indices 2 and 3, the only vectors that are counted
+    wire vec_clk;
+
+    clock_gate u_vec_gate (
+        .clk      (clk),
+        .enable   (tag[7] & (tag[6:1] == 6'd1)),
+        .gated_clk(vec_clk)
+    );
+
+    always @(posedge vec_clk or negedge rst_n)
+        if (!rst_n)
+            vec_q <= 128'd0;
+        else
+            vec_q <= vec;
 
     // Pick tag indices 2 and 3, the aligned interval of an o[m] with m = 0 mod 64
     wire aligned = tag_q[7] && tag_q[6:1] == 6'd1;
