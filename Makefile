@@ -17,11 +17,9 @@ help:
 	@echo "make synth | floorplan | place | cts | route | finish   flow stages (build/flow)"
 	@echo "make views       hand-off views of the final database (build/views)"
 	@echo "make flow-adopt  stamp the databases in build/flow as built from the current inputs (once, for a build made before the stamps)"
-	@echo "make signoff     flow to GDS, views, the sign-off command and the final-netlist scripts, then signoff-eco"
-	@echo "make signoff-eco release 1.2: the ECO, its views, its sign-off run and the scripts on its layout"
+	@echo "make signoff     flow to GDS, views, the sign-off command and the final-netlist scripts"
 	@echo "make bus-timing  modulator bus and rst_mod_n from the clk_mod pin on the final database"
-	@echo "make eco-drops   release 1.2: the DROPS clear ECO on the routed database (variant drops)"
-	@echo "make eco-bench | eco-function | eco-views   checks and views of the release 1.2 ECO"
+	@echo "make eco         repair of the routed database (variant eco)"
 
 # Reference model
 reference:
@@ -49,7 +47,6 @@ function:
 
 include flow/flow.mk
 include flow/eco.mk
-include flow/eco_drops.mk
 include flow/views.mk
 
 # Early constraint check on the globally placed database
@@ -99,9 +96,8 @@ bus-timing:
 		--spef-slow $(VIEWS_DIR)/lugworm_dec_slow.spef --spef-fast $(VIEWS_DIR)/lugworm_dec_fast.spef
 
 # Everything from a clean checkout: the flow to GDS, the hand-off views, the
-# sign-off command and the project's own scripts, then the same for the ECO
-# of release 1.2 (signoff-eco). A failing step does not stop
-# the others; the target fails at the end if any did.
+# sign-off command and the project's own scripts. A failing step does not
+# stop the others; the target fails at the end if any did.
 SIGNOFF_JOBS ?= 10
 
 signoff:
@@ -120,7 +116,6 @@ signoff:
 	verdict=$$(tail -n 1 $(SIGNOFF_OUT)/full.log | awk '{print $$1, $$2}'); \
 	echo "make signoff: sign-off exit $$status, verdict $$verdict"; \
 	if [ "$$status" != 0 ] || [ "$$verdict" != "SIGNOFF PASS" ]; then failed="signoff$$failed"; fi; \
-	$(MAKE) signoff-eco FLOW_THREADS=$(FLOW_THREADS) || failed="$$failed signoff-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed or open: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

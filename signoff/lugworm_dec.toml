@@ -18,3 +18,9 @@ scheme = "synchroniser"
 from = ["u_stat_sync.clear_request", "u_stat_sync.clear_ack"]
 stages = 3
 reason = "toggle request and acknowledge of the DROPS clear, three stages against the two of the reset copies that flush them"
+
+# Release 2.0 recovers power by clock gating: 20% below release 1.2's
+# 119.0 mW on the workload, at the typical corner (runs/power-1.rst)
+[[goal]]
+figure = "power_mw"
+max = 95

@@ -80,11 +80,6 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 log_cmd global_route -start_incremental
-
-# Bring in the functional patch of a variant that has one
-if {[info exists ::env(LUGWORM_ECO_PATCHED_ODB)]} {
-    source $::env(LUGWORM_SCRIPTS)/eco_patch.tcl
-}
 repair_design_helper
 repair_timing_helper
 
