@@ -6,7 +6,9 @@ to 8 come from the first review and rows 9 to 13 from the second, and every
 fix is part of the specification. Rows 14 to 25 come from the review of the
 release 1.2 change (a STATUS write clears DROPS), which was reviewed from
 the requirements, the specification and the plan of the change before its
-RTL patch was written.
+RTL patch was written. Rows 26 to 31 come from the review of release
+2.0's clock gating, made from the requirements and the specification with
+its Clock gating section, before the layout was built.
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +246,61 @@ RTL patch was written.
      - medium
      - Rows added to the Resets table and Requests that meet.
      - ``test=reset_mod``, ``test=reset_h``, ``test=drops_clear``
+
+   * - 26
+     - The delay line's read data registers stand at the pins of macros at
+       both ends of the strip. One gate at their centre (x about 1,994 um)
+       needs a leaf tree of about 2.2 mm: about 3.45 ns of insertion on
+       clk_mod and 4.05 ns on scan_clk, and 1.8 ns of skew within the group.
+     - high
+     - One gate for each macro's register (``g_bank[b].u_vec_gate``), and
+       ``clock_trunk.tcl`` stops when a gated group spans more than two
+       eighths of the band.
+     - ``scripts/clock_report.tcl`` and sign-off clocks on release 2.0's
+       layout
+   * - 27
+     - The plan named the same tag indices for the cycles in which the use
+       counter adds ``vec_q`` and for the cycles in which the gate of
+       ``vec_q`` is open, which differ by one cycle. Read one way, the
+       macros are read one cycle late and every correlation sample is wrong.
+     - medium
+     - The Clock gating section gives the cycle table from ``read_window``
+       to the use counter's add, against the tag of ``u_capture`` and the
+       use counter's own registered tag. The enables of ``read_q`` and
+       ``vec_q`` are new, not existing ones, and are stated so.
+     - ``test=calibration`` and ``test=workload``, exact against the model
+       on the RTL and both netlists
+   * - 28
+     - If lock rose at a tag index other than 0, the first aligned interval
+       would count a register's reset value where release 1.2 counted the
+       vector.
+     - low
+     - Stated: the tag is 0 in the cycle of the first ``mod_frame``, so lock
+       always starts at index 0, and the first two aligned intervals are
+       not counted in any case.
+     - ``test=frame``, ``test=calibration``
+   * - 29
+     - The gated flops' own power before gating adds up to 21.5 mW, and the
+       target needs 24.0 mW, so the plan did not show that 95 mW is reached.
+     - medium
+     - Power budget in the Clock gating section, derived in ``power-1``
+       from release 1.2's power by instance: 47.2 mW expected, 32.8 mW
+       without any leaf clock tree share.
+     - sign-off power goal (at most 95 mW) on release 2.0
+   * - 30
+     - The plan named ``scripts/clock_report.sh`` where the Verification
+       section names ``scripts/clock_report.tcl``.
+     - low
+     - One name (the ``.sh`` file only starts the ``.tcl``).
+     - none needed
+   * - 31
+     - The hclk side of the status handshake holds only if it is a toggle
+       handshake, which the specification did not state.
+     - low
+     - It is a toggle handshake: ``take`` is high while the synchronised
+       request differs from ``ack``, and ``ack`` takes the request under the
+       same gate.
+     - ``test=ahb``, ``test=drops_clear``
 
 Rows 3, 5 and 9 are covered by runs on the routed design: the final-netlist
 run of ``scripts/occ_pulse``, ``scripts/clock_report.tcl`` on the built

@@ -642,10 +642,13 @@ root.
 Clock gating
 ------------
 
-Release 2.0 clocks a register group only in the cycles in which it can
-load. Each group is chosen by an enable that the design already has, so the
-gated design loads exactly what the ungated one did, and every gate is a
-``clock_gate`` wrapper around ``sg13g2_lgcp_1``. The table lists the groups
+Release 2.0 clocks a register group only in the cycles in which its value
+can matter. Four groups are gated by an enable that the design already has,
+so they load exactly what they did before. The delay line's read data and
+the use counter's vectors are gated to the use counter's aligned interval,
+decoded from the capture tag, so they load only the vectors that are
+counted, and the outputs do not change. Every gate is a ``clock_gate``
+wrapper around ``sg13g2_lgcp_1``. The table lists the groups
 with their flops and their share of release 1.2's power on the workload
 (sign-off power of the sixth ECO run, typical corner, flops only).
 
@@ -662,9 +665,9 @@ with their flops and their share of release 1.2's power on the workload
      - 8 x 384
      - ``bc_valid | bc_commit`` of that tree (clk_mod)
      - 15.39 mW
-   * - ``u_dly.u_vec_gate``
-     - ``vec_out``
-     - 128
+   * - ``u_dly.g_bank[b].u_vec_gate``, one for each macro
+     - ``read_q``, the read data register at the macro's pins
+     - 4 x 32
      - ``read_window_q``, the read window one cycle later (clk_mod)
      - 0.98 mW
    * - ``u_use_count.u_vec_gate``
@@ -694,12 +697,68 @@ registers of its own clock domain: the broadcast registers of
 the two sides of the status handshake behind their synchronisers.
 
 The four delay-line macros are written in every cycle but read only for the
-use counter's aligned interval. The use counter counts the vectors that
-reach ``vec_q`` with tag indices 2 and 3, which left the macros two cycles
-earlier, so ``B_MEN`` and ``B_REN`` are high only while the capture tag is
-locked and shows index 0 or 1 (``read_window``), two reads in 128 cycles.
-The read address still advances in every cycle, so a change of DELAY acts
-as before.
+use counter's aligned interval. The cycles are counted by the capture tag
+(``tag``, as ``u_capture`` gives it), which is 0 in the cycle of the first
+``mod_frame`` and counts on from there, so lock always starts at index 0.
+The use counter adds ``vec_q`` in the cycles in which its own registered
+tag (``tag_q``) shows indices 2 and 3, that is while ``tag`` shows 3 and 4.
+Working back from there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tag`` index, locked
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - ``read_window`` (``B_MEN``, ``B_REN``)
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+   * - ``B_DOUT``
+     - old
+     - read 0
+     - read 1
+     - read 1
+     - read 1
+   * - ``read_window_q``, gate of ``read_q``
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``read_q`` (``aligned_sel``)
+     - old
+     - old
+     - read 0
+     - read 1
+     - read 1
+   * - gate of ``vec_q`` (``tag`` at 2 or 3)
+     - 0
+     - 0
+     - 1
+     - 1
+     - 0
+   * - ``vec_q``
+     - old
+     - old
+     - old
+     - read 0
+     - read 1
+   * - use counter adds (``tag_q`` at 2 or 3)
+     - no
+     - no
+     - no
+     - yes
+     - yes
+
+So ``B_MEN`` and ``B_REN`` are high for two reads in 128 cycles. The read
+address still advances in every cycle, so a change of DELAY acts as before.
+Before lock no read is made and nothing is counted.
 
 The gated groups keep their function in these cases:
 
@@ -724,7 +783,11 @@ The gated groups keep their function in these cases:
 Gate placement and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A gate stands at the root of its group. ``clock_trunk.tcl`` finds the gates
+A gate stands at the root of its group, so every group must lie within
+one or two eighths of the band. The delay line's read data registers stand
+at the pins of macros at both ends of the strip, so each macro's register
+has a gate of its own. ``clock_trunk.tcl`` stops with an error when the
+registers below a gate span more than two eighths. ``clock_trunk.tcl`` finds the gates
 on each controller's clock net, moves each one beside the tap buffer of the
 eighth that holds the centre of its registers (the hclk tap for the hclk
 gate) and feeds it from the same trunk net as that tap buffer. The tree
@@ -734,8 +797,48 @@ takes about 0.2 ns at the slow corner where a tap buffer takes about
 0.1 ns, but its leaf tree is one level shallower (at most 384 registers
 against about 1,000), so the gated groups start close to the taps and need
 little padding. Insertion and skew keep the budgets of the clock tree
-(2.7 ns, 0.6 ns), which ``scripts/clock_report.sh`` measures in every mode
+(2.7 ns, 0.6 ns), which ``scripts/clock_report.tcl`` measures in every mode
 at both corners with the gates in the paths.
+
+Power budget
+~~~~~~~~~~~~
+
+The expected saving was derived from release 1.2's power report by unit
+before the RTL was changed (run record ``power-1``). Each gated group saves
+its flop power and an estimated share of the leaf clock tree (the tree
+below the taps divided over every flop, 3.53 uW a flop), scaled by the
+fraction of cycles in which its gate is closed, and the macro reads save
+their Liberty energy (26.0 pJ a read).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Enable high
+     - Expected saving
+   * - tree coefficient copies
+     - 17 in 2,048 cycles at most
+     - 26.0 mW
+   * - delay-line reads
+     - 2 in 128
+     - 11.8 mW
+   * - ``read_q`` and ``vec_q``
+     - 2 in 128
+     - 2.9 mW
+   * - estimator status copy
+     - 17 in 2,048 at most
+     - 3.4 mW
+   * - status snapshot, both sides
+     - about 1 in 8 and 1 in 6
+     - 3.1 mW
+   * - total
+     -
+     - 47.2 mW
+
+Release 2.0 is therefore expected at about 72 mW on the workload, and at 86 mW if
+the leaf clock tree below the gates saved nothing, against the target of at
+most 95 mW. The 13 gates' own power (about 0.02 mW) and the buffers of
+their leaf trees are left out of the estimate.
 
 The gating checks (enable against the gate's clock, setup and hold from the
 cell's Liberty) are timed by sign-off in every mode at both corners. An

@@ -63,7 +63,12 @@ export PDN_TCL = $(LUGWORM_SCRIPTS)/pdn.tcl
 # legalisation
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+
+# Leave out the routability mode. On route-4 it ran 675 iterations, about
+# half of global placement, and ended on its own snapshot at a congestion
+# estimate of 1.08 against 1.11 without it (0.21% inflation), and that
+# placement routed with no overflow.
+export GPL_ROUTABILITY_DRIVEN = 0
 export LUGWORM_SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_TCL = $(LUGWORM_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LUGWORM_SCRIPTS)/place_repair.tcl

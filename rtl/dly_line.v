@@ -6,7 +6,7 @@ module dly_line (
     input  wire [127:0] vec_in,
     input  wire [7:0]   tag,
     input  wire [7:0]   delay,
-    output reg  [127:0] vec_out
+    output wire [127:0] vec_out
 );
 
     // Write pointer and the read address for the next cycle. The read address
@@ -38,11 +38,11 @@ module dly_line (
             read_window_q <= read_window;
 
     // Four macros for phases 0-1, 2-3, 4-5 and 6-7
-    wire [127:0] read_data;
-
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
+            wire [31:0] read_data;
+
             sram_2p_256x32 u_ram (
                 .a_clk (clk),
                 .a_wen (1'b1),
@@ -51,25 +51,31 @@ module dly_line (
                 .b_clk (clk),
                 .b_ren (read_window),
                 .b_addr(read_addr),
-                .b_dout(read_data[32*b +: 32])
+                .b_dout(read_data)
             );
+
+            // Register the read data at the macro pins, because the macro
+            // clock-to-output takes most of the cycle. Each macro's register
+            // has a gate of its own, because the macros lie at both ends of
+            // the strip, and it is clocked only after a read.
+            wire vec_clk;
+
+            clock_gate u_vec_gate (
+                .clk      (clk),
+                .enable   (read_window_q),
+                .gated_clk(vec_clk)
+            );
+
+            reg [31:0] read_q;
+
+            always @(posedge vec_clk or negedge rst_n)
+                if (!rst_n)
+                    read_q <= 32'd0;
+                else
+                    read_q <= read_data;
+
+            assign vec_out[32*b +: 32] = read_q;
         end
     endgenerate
-
-    // Register the read data at the macro pins, because the macro clock-to-output
-    // takes most of the cycle. The register is clocked only after a read.
-    wire vec_clk;
-
-    clock_gate u_vec_gate (
-        .clk      (clk),
-        .enable   (read_window_q),
-        .gated_clk(vec_clk)
-    );
-
-    always @(posedge vec_clk or negedge rst_n)
-        if (!rst_n)
-            vec_out <= 128'd0;
-        else
-            vec_out <= read_data;
 
 endmodule

@@ -62,14 +62,25 @@ proc pad_pin {name} {
     lw_buffer sg13g2_buf_4 lw_sram_${stem}_$index $x $y $net $out
 }
 
-# Measure the mean register latency below each tap
+# Roots of the leaf trees: the taps and the clock gates beside them, each
+# with its clock
+set ::roots {}
+for {set k 0} {$k < 8} {incr k} {
+    dict set ::roots lw_cm_tap_$k clk_mod
+}
+dict set ::roots lw_hc_tap hclk
+foreach gate $::env(LUGWORM_CLOCK_GATES) {
+    lassign $gate name net clock
+    dict set ::roots $net $clock
+}
+
+# Measure the mean register latency below each root
 set_propagated_clock [all_clocks]
 proc measure {} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set means {}
-    foreach root [concat [lmap k {0 1 2 3 4 5 6 7} {format lw_cm_tap_%d $k}] lw_hc_tap] {
-        set clock [expr {$root eq "lw_hc_tap" ? "hclk" : "clk_mod"}]
+    dict for {root clock} $::roots {
         lassign [lw_tree_below [$::lw_block findNet $root]] leaf_nets sinks
         set sum 0.0
         set count 0
@@ -93,45 +104,50 @@ proc measure {} {
     return $means
 }
 
-# Add one pad buffer ahead of a tap
+# Add one pad buffer ahead of a tap buffer or a clock gate
 proc pad_tap {root} {
-    set tap [[[$::lw_block findNet $root] getFirstOutput] getInst]
-    set input [$tap findITerm A]
+    set driver [[[$::lw_block findNet $root] getFirstOutput] getInst]
+    set input [$driver findITerm [expr {[lw_is_clock_gate $driver] ? "CLK" : "A"}]]
     set net [$input getNet]
+    set stem [string map {\\ "" / _ [ _ ] _ . _} $root]
     set index 0
-    while {[$::lw_block findInst ${root}_pad_$index] ne "NULL"} {
+    while {[$::lw_block findInst ${stem}_pad_$index] ne "NULL"} {
         incr index
     }
     lassign [lw_iterm_xy $input] x y
-    set out [lw_net ${root}_pad_${index}_net]
+    set out [lw_net ${stem}_pad_${index}_net]
     $input disconnect
     $input connect $out
-    lw_buffer sg13g2_buf_4 ${root}_pad_$index [expr {$x - 8}] $y $net $out
+    lw_buffer sg13g2_buf_4 ${stem}_pad_$index [expr {$x - 8}] $y $net $out
 }
 
-# Pad every tap to the latest clk_mod tap as first measured, hclk included,
-# to within half a pad stage (0.13 ns). A target that follows the latest tap
-# climbs with every overshoot.
+# Pad every tap and gate to the latest clk_mod root as first measured, hclk
+# included, to within half a pad stage (0.13 ns). A target that follows the
+# latest root climbs with every overshoot.
 set tolerance 0.065
 for {set round 0} {$round < 12} {incr round} {
     set means [measure]
     set clk_mod_means [lmap k {0 1 2 3 4 5 6 7} {dict get $means lw_cm_tap_$k}]
     if {$round == 0} {
-        set target [tcl::mathfunc::max {*}$clk_mod_means]
-    }
-    set clk_mod_mean [expr {[tcl::mathop::+ {*}$clk_mod_means] / 8.0}]
-    utl::info FLW 944 [format "Clock balance round %d: clk_mod tap means %s ns, hclk mean %.3f ns" \
-        $round [join [lmap t $clk_mod_means {format %.3f $t}] " "] [dict get $means lw_hc_tap]]
-    set padded 0
-    for {set k 0} {$k < 8} {incr k} {
-        if {$target - [lindex $clk_mod_means $k] > $tolerance} {
-            pad_tap lw_cm_tap_$k
-            incr padded
+        set target 0.0
+        dict for {root clock} $::roots {
+            if {$clock eq "clk_mod"} {
+                set target [expr {max($target, [dict get $means $root])}]
+            }
         }
     }
-    if {$target - [dict get $means lw_hc_tap] > $tolerance} {
-        pad_tap lw_hc_tap
-        incr padded
+    utl::info FLW 944 [format "Clock balance round %d: clk_mod tap means %s ns, hclk mean %.3f ns, target %.3f ns" \
+        $round [join [lmap t $clk_mod_means {format %.3f $t}] " "] [dict get $means lw_hc_tap] $target]
+    set padded 0
+    dict for {root clock} $::roots {
+        set mean [dict get $means $root]
+        if {![string match lw_* $root]} {
+            utl::info FLW 948 [format "Clock balance round %d: gate root %s at %.3f ns" $round $root $mean]
+        }
+        if {$target - $mean > $tolerance} {
+            pad_tap $root
+            incr padded
+        }
     }
     dict for {name clock} $::sram_pins {
         set arrival [dict get [lw_clock_arrivals $name] $clock]

@@ -77,7 +77,7 @@ foreach {port controller dy} {clk_mod u_occ_mod -12 hclk u_occ_h 12} {
     utl::info FLW 914 "Clock structure: [llength $loads] controller registers of $port behind their own buffer"
 }
 
-# Split a controller's sinks into registers and SRAMs
+# Split a controller's sinks into registers, SRAMs and clock gates
 proc controller_sinks {controller} {
     set mux [$::lw_block findInst $controller/u_mode_mux/u_cell]
     if {$mux eq "NULL"} {
@@ -86,6 +86,7 @@ proc controller_sinks {controller} {
     set net [[$mux findITerm X] getNet]
     set registers {}
     set macros {}
+    set gates {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
@@ -95,17 +96,67 @@ proc controller_sinks {controller} {
             lappend macros $iterm
         } elseif {[lw_is_register $inst]} {
             lappend registers $iterm
+        } elseif {[lw_is_clock_gate $inst]} {
+            lappend gates $iterm
         } else {
             utl::error FLW 916 "Clock structure: [$inst getName]/[[$iterm getMTerm] getName] on the $controller clock is neither register nor macro"
         }
     }
-    return [list $net $registers $macros]
+    return [list $net $registers $macros $gates]
 }
+
+# Centre of the registers below a clock gate, before the tree is built
+proc gate_centre {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set xs {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![lw_is_register [$iterm getInst]]} {
+            continue
+        }
+        lassign [lw_iterm_xy $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend xs $x
+        incr count
+    }
+    if {!$count} {
+        utl::error FLW 922 "Clock structure: no register below clock gate [$gate getName]"
+    }
+
+    # Refuse a group wider than two eighths of the band: its leaf tree would
+    # run along the strip and break the insertion and skew budgets
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    if {$span > 2 * $::lw_tap_pitch} {
+        utl::error FLW 925 [format "Clock structure: registers below clock gate %s span %.0f um, more than %.0f um" \
+            [$gate getName] $span [expr {2 * $::lw_tap_pitch}]]
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+}
+
+# Move a clock gate to the root of its group, beside a tap buffer and on
+# that buffer's input net, and return its output net
+proc root_gate {iterm from x y clock} {
+    set gate [$iterm getInst]
+    lassign [gate_centre $gate] centre_x centre_y count
+    $iterm disconnect
+    $iterm connect $from
+    lw_place $gate $x $y
+    set out [[$gate findITerm GCLK] getNet]
+    lappend ::lw_gates [list [$gate getName] [$out getName] $clock]
+    utl::info FLW 923 [format "Clock structure: gate %s for %d registers centred at %.1f %.1f um, placed at %.1f %.1f um" \
+        [$gate getName] $count $centre_x $centre_y $x $y]
+    return $out
+}
+set ::lw_gates {}
 
 # Build the clk_mod trunk, one tap for each eighth of the band
 set tap_count 8
 set tap_pitch [expr {$core_w / $tap_count}]
-lassign [controller_sinks u_occ_mod] root_net registers macros
+set ::lw_tap_pitch $tap_pitch
+lassign [controller_sinks u_occ_mod] root_net registers macros gates
 foreach iterm [concat $registers $macros] {
     $iterm disconnect
 }
@@ -151,12 +202,27 @@ foreach iterm $registers {
 }
 utl::info FLW 917 "Clock structure: clk_mod trunk with $tap_count taps, registers per tap $per_tap, [llength $macros] SRAM clock pins held for the leaf nets"
 
+# Put each clock gate at the tap of the eighth that holds its registers'
+# centre, fed like the tap buffer, so that its group starts at the trunk
+set gate_nets {}
+set per_tap [lrepeat $tap_count 0]
+foreach iterm $gates {
+    lassign [gate_centre [$iterm getInst]] x y
+    set k [expr {int(floor(($x - $core_x0) / $tap_pitch))}]
+    set k [expr {max(0, min($tap_count - 1, $k))}]
+    set slot [lindex $per_tap $k]
+    lset per_tap $k [expr {$slot + 1}]
+    set gate_x [expr {[lindex $taps $k] + 12 + 8 * $slot}]
+    lappend gate_nets [root_gate $iterm [dict get $tap_input $k] $gate_x [expr {$band_mid - 6}] clk_mod]
+}
+utl::info FLW 924 "Clock structure: [llength $gates] clk_mod clock gates at their taps, gates per tap $per_tap"
+
 # Hold the SRAM clock pins back from the tree builder, which would balance them
 # on a tree of their own; clock_balance.tcl hangs them on leaf nets
 set ::env(LUGWORM_CLK_MOD_MACRO_PINS) [lw_iterm_names $macros]
 
 # Build the hclk root and its tap at the registers' centre
-lassign [controller_sinks u_occ_h] root_net registers macros
+lassign [controller_sinks u_occ_h] root_net registers macros gates
 foreach iterm [concat $registers $macros] {
     $iterm disconnect
 }
@@ -176,8 +242,13 @@ lw_buffer sg13g2_buf_16 lw_hc_tap_driver $hclk_x $hclk_y $hclk_trunk $hclk_tap
 foreach iterm $registers {
     $iterm connect $hclk_tap
 }
-utl::info FLW 918 [format "Clock structure: hclk tap at %.1f %.1f um for %d registers, %d SRAM clock pins held" \
-    $hclk_x $hclk_y [llength $registers] [llength $macros]]
+set slot 0
+foreach iterm $gates {
+    lappend gate_nets [root_gate $iterm $hclk_trunk [expr {$hclk_x + 12 + 8 * $slot}] $hclk_y hclk]
+    incr slot
+}
+utl::info FLW 918 [format "Clock structure: hclk tap at %.1f %.1f um for %d registers, %d clock gates, %d SRAM clock pins held" \
+    $hclk_x $hclk_y [llength $registers] [llength $gates] [llength $macros]]
 set ::env(LUGWORM_HCLK_MACRO_PINS) [lw_iterm_names $macros]
 
 # Buffer scan_clk at the west port and then in equal hops of at most 700 um
@@ -222,9 +293,11 @@ for {set k 0} {$k < $tap_count} {incr k} {
     }
 }
 
-# Build only the leaf trees below the taps. The tree builder skips a net whose
-# driver is one of its own buffers, so the taps' buf_16 stays off its list.
+# Build only the leaf trees below the taps and the gates. The tree builder
+# skips a net whose driver is one of its own buffers, so the taps' buf_16
+# stays off its list.
 set ::env(CTS_ARGS) [list -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets \
-    -clk_nets [concat [lmap net $tap_nets {$net getName}] lw_hc_tap]]
+    -clk_nets [concat [lmap net $tap_nets {$net getName}] lw_hc_tap [lmap net $gate_nets {$net getName}]]]
+set ::env(LUGWORM_CLOCK_GATES) $::lw_gates
 utl::info FLW 921 "Clock structure: CTS_ARGS $::env(CTS_ARGS)"

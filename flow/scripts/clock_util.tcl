@@ -18,6 +18,10 @@ proc lw_is_register {inst} {
     return [regexp {^sg13g2_(s?df|s?dl)} [[$inst getMaster] getName]]
 }
 
+proc lw_is_clock_gate {inst} {
+    return [regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]
+}
+
 proc lw_net {name} {
     if {[$::lw_block findNet $name] ne "NULL"} {
         utl::error FLW 930 "Clock structure: net $name exists already"
