@@ -20,6 +20,7 @@ help:
 	@echo "make signoff     flow to GDS, views, the sign-off command and the final-netlist scripts"
 	@echo "make bus-timing  modulator bus and rst_mod_n from the clk_mod pin on the final database"
 	@echo "make eco         repair of the routed database (variant eco)"
+	@echo "make release-build RELEASE=1.1|1.2   rebuild an earlier release from its commit (build/release-RELEASE)"
 
 # Reference model
 reference:
@@ -48,6 +49,7 @@ function:
 include flow/flow.mk
 include flow/eco.mk
 include flow/views.mk
+include flow/release.mk
 
 # Early constraint check on the globally placed database
 early:
