@@ -255,7 +255,9 @@ its Clock gating section, before the layout was built.
      - high
      - One gate for each macro's register (``g_bank[b].u_vec_gate``), and
        ``clock_trunk.tcl`` stops when a gated group spans more than two
-       eighths of the band.
+       eighths of the band. The use counter's input register, which
+       route-4's placement spread over 2.7 mm, is gated in the same four
+       quarters.
      - ``scripts/clock_report.tcl`` and sign-off clocks on release 2.0's
        layout
    * - 27

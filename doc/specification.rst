@@ -670,9 +670,9 @@ with their flops and their share of release 1.2's power on the workload
      - 4 x 32
      - ``read_window_q``, the read window one cycle later (clk_mod)
      - 0.98 mW
-   * - ``u_use_count.u_vec_gate``
-     - ``vec_q``
-     - 128
+   * - ``u_use_count.g_bank[b].u_vec_gate``, one for each macro's quarter
+     - ``bank_q`` (``vec_q``)
+     - 4 x 32
      - tag indices 2 and 3 while locked (clk_mod)
      - 1.06 mW
    * - ``u_estimator.u_status_gate``
@@ -786,7 +786,9 @@ Gate placement and insertion
 A gate stands at the root of its group, so every group must lie within
 one or two eighths of the band. The delay line's read data registers stand
 at the pins of macros at both ends of the strip, so each macro's register
-has a gate of its own. ``clock_trunk.tcl`` stops with an error when the
+has a gate of its own. The use counter's input register is placed towards
+the same macros (on route-4 its flops spread from x = 505 to 3,179 um), so
+it is gated in the same four quarters. ``clock_trunk.tcl`` stops with an error when the
 registers below a gate span more than two eighths. ``clock_trunk.tcl`` finds the gates
 on each controller's clock net, moves each one beside the tap buffer of the
 eighth that holds the centre of its registers (the hclk tap for the hclk

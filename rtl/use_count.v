@@ -11,8 +11,8 @@ module use_count (
 );
 
     // Register vec and tag at the input, because vec arrives from both ends of the strip
-    reg [127:0] vec_q;
-    reg [7:0]   tag_q;
+    wire [127:0] vec_q;
+    reg  [7:0]   tag_q;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -20,20 +20,32 @@ module use_count (
         else
             tag_q <= tag;
 
-    // Take vec only for tag indices 2 and 3, the only vectors that are counted
-    wire vec_clk;
+    // Take vec only for tag indices 2 and 3, the only vectors that are
+    // counted. Each quarter comes from one delay-line macro and is placed
+    // towards it, so each has a gate of its own.
+    wire vec_enable = tag[7] & (tag[6:1] == 6'd1);
 
-    clock_gate u_vec_gate (
-        .clk      (clk),
-        .enable   (tag[7] & (tag[6:1] == 6'd1)),
-        .gated_clk(vec_clk)
-    );
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_bank
+            wire       vec_clk;
+            reg [31:0] bank_q;
 
-    always @(posedge vec_clk or negedge rst_n)
-        if (!rst_n)
-            vec_q <= 128'd0;
-        else
-            vec_q <= vec;
+            clock_gate u_vec_gate (
+                .clk      (clk),
+                .enable   (vec_enable),
+                .gated_clk(vec_clk)
+            );
+
+            always @(posedge vec_clk or negedge rst_n)
+                if (!rst_n)
+                    bank_q <= 32'd0;
+                else
+                    bank_q <= vec[32*b +: 32];
+
+            assign vec_q[32*b +: 32] = bank_q;
+        end
+    endgenerate
 
     // Pick tag indices 2 and 3, the aligned interval of an o[m] with m = 0 mod 64
     wire aligned = tag_q[7] && tag_q[6:1] == 6'd1;

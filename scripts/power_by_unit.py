@@ -28,7 +28,7 @@ TOP = [
 GATED = [
     ("tree copies: shadow, active", r"g_tree\[\d+\]\.u_tree/g_element"),
     ("delay line output", r"u_dly/(vec_out|g_bank\[\d+\]\.read_q)\["),
-    ("use counter input", r"u_use_count/vec_q\["),
+    ("use counter input", r"u_use_count/(vec_q|g_bank\[\d+\]\.bank_q)\["),
     ("estimator status copy", r"u_estimator/(shadow|coef_flat|windows)\["),
     ("status snapshot (clk_mod)", r"u_stat_sync/held\["),
     ("status copy (hclk)", r"u_stat_sync/(ack|h_coef|h_windows|h_drops|h_locked|h_cal_running)(\[|\$|$)"),
