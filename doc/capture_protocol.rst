@@ -6,19 +6,24 @@ hclk). Shift runs on ``scan_clk``, and capture runs at speed on the
 functional clocks. A clock controller at the root of each domain gives the
 capture pulses, first two clk_mod pulses and then two hclk pulses.
 
-The figures below are those of run ``route-4`` (the same as ``route-1``).
-Its scan insertion report gives 15 clk_mod chains of 538 to 542 flops and
-one hclk chain of 627 flops, 8,725 in all. A load therefore takes
-627 ``scan_clk`` periods (25.1 us at 25 MHz). ``scripts/occ_pulse`` gave
-exactly two pulses in each domain in each of 20 captures, and none in
-shift, on its final netlist.
+In release 2.0, scan insertion on the placed design of run ``route-5``
+gives 15 clk_mod chains of 535 to 545 flops and one hclk chain of 633
+flops, 8,736 in all. A load therefore takes 633 ``scan_clk`` periods
+(25.3 us at 25 MHz). The results of the scan shift and the pulse test
+(``scripts/scan_shift``, ``scripts/occ_pulse``) on its final netlist are in
+the run record ``route-5``.
 
-Release 1.2 puts its ten new registers on existing chains: four on chain 7
-(clk_mod, 540 to 544 flops) and six on chain 15 (hclk, 627 to 633 flops),
-8,735 in all. A load then takes 633 ``scan_clk`` periods (25.3 us). The
-scan shift and the pulse test passed on its final netlist
-(runs/eco-2.rst). The new synchroniser stages sit in order, so no chain
-ends on a first stage.
+Every clock gate outside the two clock controllers is an ``sg13g2_slgcp_1``
+cell with its ``SCE`` pin on ``scan_en``. While ``scan_en`` is high every
+gate is open, so every gated register shifts. In capture ``scan_en`` is low
+and the functional enables act, so a gated register takes a capture pulse
+only when its gate's enable, formed from the loaded state, is high in that
+cycle. At-speed capture therefore tests the gates and their enables.
+
+No chain ends on the first stage of a crossing. The scan stitcher moves
+groups from the end of a chain to its front until the chain ends on a flop
+with more than one load, which is why several clk_mod chains start with
+``u_stat_sync/held`` flops.
 
 .. list-table::
    :header-rows: 1

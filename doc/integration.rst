@@ -6,15 +6,19 @@ as a 6:1 strip between the modulator to the south and the fabric to the
 north, and the receiver SoC carries two copies, one for each of the I and Q
 converters. Everything seen at the ports is specified in Interface.
 
-Two releases share the outline, the pins and the pin order. Release 1.1
-is the routed database of run ``route-4`` (runs/route-4.rst), and its views
-in ``build/views`` are written by ``make views``. Release 1.2 is an ECO on
-that database (runs/eco-2.rst): a STATUS write clears DROPS, and ID reads
-0x4C57_0002. Its views in ``build/views_drops`` are written by ``make
-eco-views`` and take the place of release 1.1's without a change at the
-SoC level, apart from timing. The run records give each release's sign-off
-verdict and figures. What stays open at block level is listed under Known
-limits.
+These notes describe release 2.0. It keeps the function of release 1.2 (a
+STATUS write clears DROPS, and ID reads 0x4C57_0002) and adds clock gating
+(specification, Clock gating). Release 2.0 is a new layout, built by the
+project's flow from synthesis in run ``route-5``, on the same outline, pins,
+pin order and macro places as the earlier releases. ``make views`` writes
+its views into ``build/views``, and they take the place of release 1.2's
+without a change at the SoC level apart from timing and power. The run
+record ``route-5`` gives the sign-off verdict and figures. What stays open
+at block level is listed under Known limits.
+
+Release 1.1 is the routed database of run ``route-4``, and release 1.2 was a
+functional ECO on that database. You can rebuild either one from its
+release commit with ``make release-build RELEASE=1.1`` (or ``1.2``).
 
 
 Outline
@@ -34,8 +38,8 @@ Outline
 The outline was fixed at RTL freeze from the frozen synthesis at 52%
 starting utilization and an aspect ratio of 6:1, and the die adds one row
 and ten sites on each side for the pins. The derivation is in the
-specification (Floorplan). The SoC reserves this outline, so it does not
-follow a later synthesis or an ECO.
+specification (Floorplan). The SoC reserves this outline, so a later
+synthesis, such as that of release 2.0, is placed within it.
 
 The abstract obstructs Metal1 to Metal5 and TopMetal1 over the block, so
 only TopMetal2 is free for the SoC's routing across it.
@@ -118,6 +122,10 @@ rail from the block's TopMetal1 pins down. The supply is shared with the
 modulator, and the drops of the SoC's grid and of the block's own add, so
 you must share the 2% between the two levels when you budget the SoC's grid.
 
+The clock gating of release 2.0 changes the block's power from that of
+release 1.2. The power on the workload is given in the run record
+``route-5``.
+
 
 Clocks and resets
 -----------------
@@ -156,11 +164,11 @@ is synchronised inside the block in its own domain, so each must meet
 recovery and removal at the block's pins as released.
 
 The clk_mod and hclk trees inside the block have an insertion delay of at
-most 2.7 ns, clock controller included, and the Liberty gives their actual
-delay at each corner. Declare ``clk_mod`` and ``hclk`` asynchronous in the
-SoC's constraints. The model keeps the bounded crossings of the resets
-(``rst_mod_n`` against ``hclk``, ``hresetn`` against ``clk_mod``) as setup
-arcs, and they must not be timed as synchronous paths.
+most 2.7 ns, clock controller and clock gates included, and the Liberty
+gives their actual delay at each corner. Declare ``clk_mod`` and ``hclk``
+asynchronous in the SoC's constraints. The model keeps the bounded crossings
+of the resets (``rst_mod_n`` against ``hclk``, ``hresetn`` against
+``clk_mod``) as setup arcs, and they must not be timed as synchronous paths.
 
 
 Modulator bus timing
@@ -177,9 +185,8 @@ of the clock at the registers (specification, Timing budget). The flow also
 times the hold of ``mod_sel`` and ``mod_frame`` and the removal of
 ``rst_mod_n`` against the ``clk_mod`` pin and adds the delay this needs, and
 ``scripts/bus_timing`` checks all four (setup, hold, recovery, removal) from
-the pin on the routed design. On ``route-4`` it passed in func and capture at
-both corners; its worst figures were bus hold +0.075 ns and ``rst_mod_n``
-removal +0.428 ns. The Liberty's setup and hold arcs are taken from the
+the pin on the routed design. Its results for release 2.0 are in the run
+record ``route-5``. The Liberty's setup and hold arcs are taken from the
 ``clk_mod`` pin, so the SoC's timing run checks the window directly at the
 pins, ``rst_mod_n`` included.
 
@@ -202,8 +209,8 @@ Hand-off views
      - outline, signal and supply pins, obstructions
    * - netlist
      - ``lugworm_dec.v``
-     - final netlist with scan chains and antenna diodes, without fill and
-       decap cells
+     - final netlist with scan chains, clock gates and antenna diodes,
+       without fill and decap cells
    * - pin order
      - ``lugworm_dec_pins.csv``
      - every signal pin with its edge, order and place
@@ -232,6 +239,10 @@ arc. The other inputs keep the 4x buffer of the block's constraints, so
 their arcs include its delay into the pin (0.01 to 0.03 ns at the slow
 corner).
 
+In the netlist every clock gate outside the two clock controllers is an
+``sg13g2_slgcp_1`` cell with its ``SCE`` pin on ``scan_en``, so the gates
+are open in scan shift (Scan capture protocol).
+
 The SDC files are written flat from the sign-off constraints as read at the
 slow corner, so they source nothing. Each port budget is taken from a
 register clock pin near the mean arrival of its clock (``-reference_pin``),
@@ -254,7 +265,7 @@ Known limits
 - DRC was run with the kit's main, back-end and well decks. Of its extra
   decks, four ended clean on release 1.1's GDS, and ``extra0`` (front end)
   and ``extra4`` (latch-up LU.c) did not end within a session, so the
-  sign-off configuration leaves the extra decks out (runs/drc-1.rst). Run
-  them on the merged SoC GDS.
+  sign-off configuration leaves the extra decks out (run record ``drc-1``).
+  They were not run on release 2.0's GDS. Run them on the merged SoC GDS.
 - The timing-repair ECO stage (``make eco``, variant ``eco``) is not part of
-  either release. Release 1.2 is the functional ECO (variant ``drops``).
+  any release.

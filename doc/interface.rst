@@ -250,7 +250,8 @@ as 0, and writes to them are ignored.
      - 31:0
      - ID
      - 0x4C57_0002
-     - identifies the block and its revision (0x4C57_0001 in release 1.1)
+     - identifies the block and its revision (0x4C57_0001 in release 1.1,
+       0x4C57_0002 from release 1.2 on)
    * - 0x004
      - CTRL
      - RW
@@ -316,8 +317,8 @@ Reads return the stored value, so a clamped write reads back clamped (a
 write of 0 to DELAY reads 1). CTRL, DELAY and WINDOW are used on the
 clk_mod side, and STATUS and COEF are a snapshot taken there (see
 Crossings). A write to STATUS ignores ``ahb_hwdata`` and clears DROPS on
-the clk_mod side (see Clearing DROPS). Release 1.1 answers a STATUS write
-with ERROR.
+the clk_mod side (see Clearing DROPS). Release 1.1 has no clear and
+answers a STATUS write with ERROR.
 
 
 AHB-Lite protocol

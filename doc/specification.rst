@@ -691,7 +691,8 @@ with their flops and their share of release 1.2's power on the workload
      - ``take`` (hclk)
      - 0.95 mW
 
-That is 4,165 of the 8,751 flops. Each gate's enable is formed from
+That is 4,165 of the 8,752 flops (8,736 on the scan chains and 16 in the
+clock controllers). Each gate's enable is formed from
 registers of its own clock domain: the broadcast registers of
 ``u_bcast``, the capture tag of ``u_capture``, the estimator's outputs, and
 the two sides of the status handshake behind their synchronisers.
@@ -839,7 +840,7 @@ their Liberty energy (26.0 pJ a read).
 
 Release 2.0 is therefore expected at about 72 mW on the workload, and at 86 mW if
 the leaf clock tree below the gates saved nothing, against the target of at
-most 95 mW. The 13 gates' own power (about 0.02 mW) and the buffers of
+most 95 mW. The 19 gates' own power (about 0.02 mW) and the buffers of
 their leaf trees are left out of the estimate.
 
 The gating checks (enable against the gate's clock, setup and hold from the
@@ -963,7 +964,7 @@ not from the RTL. It runs once for each test below.
    * - ``test=backpressure``
      - random ``m_axis_tready``, FIFO full, drops counted, no word lost or
        repeated otherwise
-   * - ``test=drops_clear`` (release 1.2)
+   * - ``test=drops_clear``
      - DROPS cleared by STATUS writes in mid-traffic and counted against
        the words missing from the stream, a clear against a drop,
        back-to-back writes, the read bound, short ``hresetn`` pulses
@@ -1009,8 +1010,8 @@ the RTL, and ``scripts/occ_pulse``, ``scripts/scan_shift`` and
 ``scripts/clock_report.tcl`` on the routed design. CI runs
 ``scripts/scan_shift`` on the placed netlist and
 ``scripts/check_floorplan.tcl`` on the placed database. All of them passed
-on route-4 (``runs/route-4.rst``). ``make signoff-eco`` runs the same
-scripts on the release 1.2 layout and the patched RTL.
+on route-4 (run record ``route-4``). Release 2.0's results are in the run
+record ``route-5``.
 
 The installed ``signoff`` command, configured in ``signoff/``, is the
 project's sign-off.

@@ -141,7 +141,7 @@ for {set round 0} {$round < 12} {incr round} {
     set padded 0
     dict for {root clock} $::roots {
         set mean [dict get $means $root]
-        if {![string match lw_* $root]} {
+        if {[string match lw_gclk_* $root]} {
             utl::info FLW 948 [format "Clock balance round %d: gate root %s at %.3f ns" $round $root $mean]
         }
         if {$target - $mean > $tolerance} {

@@ -127,38 +127,112 @@ set clk_mod_chains [expr {round($chain_count * double([dict get $counts clk_mod]
 set clk_mod_chains [expr {max(1, min($chain_count - 1, $clk_mod_chains))}]
 set domain_chains [list clk_mod $clk_mod_chains hclk [expr {$chain_count - $clk_mod_chains}]]
 
-# Cut each domain into slices of equal flop count from west to east, and
-# order each slice as a serpentine over rows sized to its flop density
+# Return 1 for a flop whose only data load is one D pin, such as a
+# synchroniser's first stage or the source of a qualified crossing
+proc feeds_one_d {block name} {
+    set net [[[$block findInst $name] findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set data_loads {}
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD" && ![regexp {^sg13g2_buf_} $master]} {
+            lappend data_loads [[$iterm getMTerm] getName]
+        }
+    }
+    return [expr {$data_loads eq "D"}]
+}
+
+# Flops in a list of groups
+proc group_flops {slice} {
+    set count 0
+    foreach group $slice {
+        incr count [llength [lindex $group 3]]
+    }
+    return $count
+}
+
+# Cut each domain into slices of equal flop count from west to east. A group
+# goes to the slice in which its middle lies, and the cuts are then moved by
+# whole groups while that brings two neighbours closer to their share, since
+# linked groups are up to 16 flops long.
 set chains {}
 foreach {domain slices} $domain_chains {
     set members [lsort -real -index 1 [lsearch -all -inline -index 0 $groups $domain]]
-    set flop_total [dict get $counts $domain]
-    set slice {}
+    set share [expr {double([dict get $counts $domain]) / $slices}]
+    set parts [list {}]
     set taken 0
-    set index 0
     foreach group $members {
-        lappend slice $group
-        incr taken [llength [lindex $group 3]]
-        if {$taken >= ($index + 1) * double($flop_total) / $slices || $group eq [lindex $members end]} {
-            set xs [lmap item $slice {lindex $item 1}]
-            set ys [lmap item $slice {lindex $item 2}]
-            set area [expr {max(1.0, ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * \
-                ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]))}]
-            set band [expr {max(4.0, sqrt(2.0 * $area / [llength $slice]))}]
-            set keyed {}
-            foreach item $slice {
-                set row [expr {int(floor([lindex $item 2] / $band))}]
-                set along [expr {$row % 2 ? -[lindex $item 1] : [lindex $item 1]}]
-                lappend keyed [list $row $along $item]
-            }
-            set order {}
-            foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-                lappend order {*}[lindex $item 2 3]
-            }
-            lappend chains [list $domain $order]
-            set slice {}
-            incr index
+        set size [llength [lindex $group 3]]
+        if {[llength $parts] < $slices && [llength [lindex $parts end]] &&
+            $taken + $size / 2.0 > [llength $parts] * $share} {
+            lappend parts {}
         }
+        set last [lindex $parts end]
+        lappend last $group
+        lset parts end $last
+        incr taken $size
+    }
+    for {set round 0} {$round < 1000} {incr round} {
+        set moved 0
+        for {set cut 0} {$cut < [llength $parts] - 1} {incr cut} {
+            set west [lindex $parts $cut]
+            set east [lindex $parts [expr {$cut + 1}]]
+            set before [expr {abs([group_flops $west] - $share) + abs([group_flops $east] - $share)}]
+            set to_east [list [lrange $west 0 end-1] [concat [lrange $west end end] $east]]
+            set to_west [list [concat $west [lrange $east 0 0]] [lrange $east 1 end]]
+            foreach candidate [list $to_east $to_west] {
+                lassign $candidate new_west new_east
+                if {![llength $new_west] || ![llength $new_east]} {
+                    continue
+                }
+                set after [expr {abs([group_flops $new_west] - $share) + abs([group_flops $new_east] - $share)}]
+                if {$after < $before - 0.5} {
+                    lset parts $cut $new_west
+                    lset parts [expr {$cut + 1}] $new_east
+                    set moved 1
+                    break
+                }
+            }
+        }
+        if {!$moved} {
+            break
+        }
+    }
+
+    # Order each slice as a serpentine over rows sized to its flop density
+    foreach slice $parts {
+        set xs [lmap item $slice {lindex $item 1}]
+        set ys [lmap item $slice {lindex $item 2}]
+        set area [expr {max(1.0, ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * \
+            ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]))}]
+        set band [expr {max(4.0, sqrt(2.0 * $area / [llength $slice]))}]
+        set keyed {}
+        foreach item $slice {
+            set row [expr {int(floor([lindex $item 2] / $band))}]
+            set along [expr {$row % 2 ? -[lindex $item 1] : [lindex $item 1]}]
+            lappend keyed [list $row $along $item]
+        }
+        set ordered [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
+
+        # Move groups from the end to the front until the chain ends on a flop
+        # with more than one load, so that no chain ends on the first stage of
+        # a crossing
+        for {set turn 0} {$turn < [llength $ordered]} {incr turn} {
+            if {![feeds_one_d $block [lindex $ordered end 3 end]]} {
+                break
+            }
+            set ordered [concat [lrange $ordered end end] [lrange $ordered 0 end-1]]
+        }
+        if {$turn == [llength $ordered]} {
+            error "no flop of a $domain slice can end its chain"
+        }
+        set order {}
+        foreach item $ordered {
+            lappend order {*}[lindex $item 3]
+        }
+        lappend chains [list $domain $order]
     }
 }
 if {[llength $chains] != $chain_count} {
