@@ -23,6 +23,7 @@ set core [$block getCoreArea]
 set ::core_x0 [lw_um_of [$core xMin]]
 set ::tap_pitch [expr {([lw_um_of [$core xMax]] - $::core_x0) / 8.0}]
 set ::sram_pins {}
+set ::sram_taps {}
 foreach {clock macro_pins} [list clk_mod $::env(LUGWORM_CLK_MOD_MACRO_PINS) hclk $::env(LUGWORM_HCLK_MACRO_PINS)] {
     foreach name $macro_pins {
         set iterm [lw_find_iterm $name]
@@ -41,6 +42,7 @@ foreach {clock macro_pins} [list clk_mod $::env(LUGWORM_CLK_MOD_MACRO_PINS) hclk
         }
         $iterm connect $net
         dict set ::sram_pins $name $clock
+        dict set ::sram_taps $name $tap
         utl::info FLW 941 [format "Clock balance: %s on %s from %s, %.0f um" $name $clock $tap \
             [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
     }
@@ -139,6 +141,7 @@ for {set round 0} {$round < 12} {incr round} {
     utl::info FLW 944 [format "Clock balance round %d: clk_mod tap means %s ns, hclk mean %.3f ns, target %.3f ns" \
         $round [join [lmap t $clk_mod_means {format %.3f $t}] " "] [dict get $means lw_hc_tap] $target]
     set padded 0
+    set padded_roots {}
     dict for {root clock} $::roots {
         set mean [dict get $means $root]
         if {[string match lw_gclk_* $root]} {
@@ -146,13 +149,20 @@ for {set round 0} {$round < 12} {incr round} {
         }
         if {$target - $mean > $tolerance} {
             pad_tap $root
+            lappend padded_roots $root
             incr padded
         }
     }
+
+    # Leave an SRAM pin for the next round when its tap took a pad in this
+    # one, since that pad delays the pin's chain as well
     dict for {name clock} $::sram_pins {
         set arrival [dict get [lw_clock_arrivals $name] $clock]
         if {$round == 0 || $target - $arrival > $tolerance} {
             utl::info FLW 946 [format "Clock balance round %d: %s at %.3f ns" $round $name $arrival]
+        }
+        if {[dict get $::sram_taps $name] in $padded_roots} {
+            continue
         }
         if {$target - $arrival > $tolerance} {
             pad_pin $name
