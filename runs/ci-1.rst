@@ -56,3 +56,13 @@ running: ``.ci/run`` passed in 29 minutes (1,736 s). Its global placement
 took 20.0 minutes (scan stitching included), synthesis 1.4. So on an idle
 machine CI takes about 29 minutes, and the 20-minute aim is missed by the
 flow group alone, for the cause above.
+
+A fifth dry run, of commit ``9c53399`` (release 2.0's flow, with the
+routability mode left out of global placement and without the patched-copy
+bench), ran from a clean clone with an empty home folder at lower priority
+(``nice -n 10``) beside a detailed route on eight threads:
+``.ci/run`` passed in 24 minutes (1,444 s). Its global placement took 13.3
+minutes (scan stitching included), synthesis 3.2 and the floorplan 1.5.
+The function group ended well before the flow group. CI still misses the
+20-minute aim, and no run has been made on an idle machine since; the
+timing-driven placement's own iterations are now most of the flow group.

@@ -177,6 +177,48 @@ after 1,000,000 bytes (a cut at a line end fails on ``report.json``'s sum)::
     power_by_unit: /tmp/power-1/empty.tsv is empty
     power_by_unit: /tmp/power-1/instances.tsv:9929: the last line has no line end, so the file is truncated: 'g_tree[3].u_tree/_3484_\tsg13g2_nand3_1\t0.0\t0.0\t9.20234999313152e-11\t9.2023499931'
 
+At the clock tree stage
+-----------------------
+
+Before routing, ``scripts/power_estimate/run.sh`` took release 2.0's clock
+tree database (``4_cts.odb`` of ``route-5``), had sign-off simulate the
+workload on its netlist (the power check then stops at extraction, since
+nothing is routed, and only its activity file is used), and estimated power
+at the typical corner with wires from placement. It printed::
+
+    Total                  5.56e-02   1.58e-02   1.54e-05   7.14e-02 100.0%
+    power_by_unit: 63,181 instances, 71.369 mW
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.2, sign-off (mW)
+     - Release 2.0, clock tree stage (mW)
+   * - flops
+     - 46.948
+     - 25.869
+   * - clock network
+     - 31.881
+     - 18.116
+   * - macros
+     - 28.330
+     - 16.279
+   * - clock gates
+     - 0.003
+     - 0.040
+   * - other logic, buffers, ties, fill
+     - 11.859
+     - 11.065
+   * - total
+     - 119.021
+     - 71.369
+
+The gated groups' flops fell from 21.47 to 0.36 mW, and each delay-line
+macro from 7.00 to 3.99 mW, its writes. The estimate agrees with the
+expected 71.8 mW. Wires from placement are shorter than routed ones, so
+the sign-off figure below is the one that counts.
+
 After
 -----
 

@@ -201,7 +201,8 @@ if {$mode eq "shift"} {
                 set queue [lassign $queue net]
                 foreach iterm [$net getITerms] {
                     set inst [$iterm getInst]
-                    if {[$iterm isOutputSignal]} {
+                    # Skip antenna diodes, which the router may put on a scan_in net
+                    if {[$iterm isOutputSignal] || [regexp {^sg13g2_antenna} [[$inst getMaster] getName]]} {
                         continue
                     } elseif {[is_buffer $inst]} {
                         lappend queue [[$inst findITerm X] getNet]

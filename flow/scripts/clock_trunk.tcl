@@ -211,16 +211,40 @@ utl::info FLW 917 "Clock structure: clk_mod trunk with $tap_count taps, register
 
 # Put each clock gate at the tap of the eighth that holds its registers'
 # centre, fed like the tap buffer, so that its group starts at the trunk
-set gate_nets {}
-set per_tap [lrepeat $tap_count 0]
+set by_tap {}
 foreach iterm $gates {
     lassign [gate_centre [$iterm getInst]] x y
     set k [expr {int(floor(($x - $core_x0) / $tap_pitch))}]
-    set k [expr {max(0, min($tap_count - 1, $k))}]
-    set slot [lindex $per_tap $k]
-    lset per_tap $k [expr {$slot + 1}]
-    set gate_x [expr {[lindex $taps $k] + 12 + 8 * $slot}]
-    lappend gate_nets [root_gate $iterm [dict get $tap_input $k] $gate_x [expr {$band_mid - 6}] clk_mod]
+    dict lappend by_tap [expr {max(0, min($tap_count - 1, $k))}] $iterm
+}
+set gate_nets {}
+set per_tap {}
+for {set k 0} {$k < $tap_count} {incr k} {
+    set tap_gates [expr {[dict exists $by_tap $k] ? [dict get $by_tap $k] : {}}]
+    lappend per_tap [llength $tap_gates]
+    if {![llength $tap_gates]} {
+        continue
+    }
+
+    # Give the gates of a tap a buffer of their own where they would take
+    # the trunk net over the fanout limit of 8
+    set from [dict get $tap_input $k]
+    set used [llength [lsearch -all [lmap iterm [$from getITerms] {$iterm isInputSignal}] 1]]
+    if {$used + [llength $tap_gates] > 8} {
+        if {[llength $tap_gates] > 8} {
+            utl::error FLW 926 "Clock structure: [llength $tap_gates] clock gates at tap $k, more than one buffer drives"
+        }
+        set feed [lw_net lw_cm_gate_feed_$k]
+        lw_buffer sg13g2_buf_16 lw_cm_gate_feed_driver_$k [expr {[lindex $taps $k] + 6}] [expr {$band_mid - 12}] $from $feed
+        utl::info FLW 927 "Clock structure: tap $k feeds its [llength $tap_gates] clock gates through a buffer of their own"
+        set from $feed
+    }
+    set slot 0
+    foreach iterm $tap_gates {
+        set gate_x [expr {[lindex $taps $k] + 12 + 8 * $slot}]
+        lappend gate_nets [root_gate $iterm $from $gate_x [expr {$band_mid - 6}] clk_mod]
+        incr slot
+    }
 }
 utl::info FLW 924 "Clock structure: [llength $gates] clk_mod clock gates at their taps, gates per tap $per_tap"
 
