@@ -793,7 +793,10 @@ it is gated in the same four quarters. ``clock_trunk.tcl`` stops with an error w
 registers below a gate span more than two eighths. ``clock_trunk.tcl`` finds the gates
 on each controller's clock net, moves each one beside the tap buffer of the
 eighth that holds the centre of its registers (the hclk tap for the hclk
-gate) and feeds it from the same trunk net as that tap buffer. The tree
+gate) and feeds it from the same trunk net as that tap buffer. Where a
+tap's gates would put more than eight loads on the trunk net (seven gates
+stand at tap 2 on route-5), they share a ``sg13g2_buf_16`` of their own,
+because the fanout limit of 8 binds the clock nets too. The tree
 builder then builds a leaf tree below each gate as below each tap, and
 ``clock_balance.tcl`` pads gates and taps alike to one mean latency. A gate
 takes about 0.2 ns at the slow corner where a tap buffer takes about
