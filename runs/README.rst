@@ -191,6 +191,22 @@ that the stage reached does not give.
      - 0
      - 0 (main decks)
      - 1,103,605
+   * - `power-1 <power-1.rst>`_
+     - power by unit of release 1.2 (119.0 mW) and the expected saving of release 2.0's gating; estimate at route-5's clock tree stage 71.4 mW
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `route-5 <route-5.rst>`_
+     - release 2.0, clock gating, from synthesis; first whole run SIGNOFF FAIL on one fanout pin, second SIGNOFF PASS (29 checks), clock report leg 0.036 ns over the plan
+     - +0.153
+     - 0
+     - +0.031 (sign-off, fast corner)
+     - 0 (global route)
+     - 0 (router and sign-off main decks); extra decks left out
+     - 1,092,124
    * - `stamps-1 <stamps-1.rst>`_
      - stages redone by content, on copies of route-2's databases
      - \-
@@ -200,13 +216,13 @@ that the stage reached does not give.
      - \-
      - \-
 
-The picture shows ``place-3`` after detailed placement: the delay-line macros along the south
+The picture shows ``route-5`` after detailed placement (``make place-image``): the delay-line macros along the south
 edge with the modulator pins between them, the FIFO macros and the correlator bank along the
 north edge, and the TopMetal1 supply straps across the strip.
 
 .. image:: placed.png
 
-The second picture shows ``route-4`` from its GDS (``make final-image``): Metal2 to Metal5
+The second picture shows ``route-5``, release 2.0, from its GDS (``make final-image``): Metal2 to Metal5
 and the TopMetal1 straps. Metal5, the horizontal layer, also crosses the macros.
 
 .. image:: routed.png

@@ -222,4 +222,60 @@ the sign-off figure below is the one that counts.
 After
 -----
 
-Release 2.0's figures follow here once its layout is signed off.
+Release 2.0's whole sign-off run on ``route-5`` (second build, ``make
+signoff`` in a clean clone of ``49455f6``) gave 70.9 mW on the workload at
+the typical corner, 40% below release 1.2 and within the goal of 95 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off group
+     - Release 1.2 (mW)
+     - Release 2.0 (mW)
+   * - clock network
+     - 31.896
+     - 18.257
+   * - sequential
+     - 46.948
+     - 25.813
+   * - macros
+     - 28.330
+     - 16.281
+   * - combinational
+     - 11.847
+     - 10.548
+   * - total
+     - 119.021
+     - 70.900
+
+By unit (``scripts/power_by_unit.py --min-percent 4`` on that run's output
+folder, whose sum equals its ``power_mw``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2 (mW)
+     - Release 2.0 (mW)
+   * - top level: clock tree (clkbuf*, clkload*)
+     - 30.873
+     - 16.783
+   * - ``u_dly``
+     - 29.624
+     - 16.636
+   * - ``g_tree[*].u_tree`` (8 copies)
+     - 18.620
+     - 3.231
+   * - ``u_hb2``
+     - 12.071
+     - 12.095
+   * - ``u_estimator``
+     - 5.115
+     - 3.122
+   * - ``u_hb1``
+     - 4.27
+     - 4.265
+
+The sign-off figure is 0.5 mW below the clock tree stage's estimate and
+0.9 mW below the expected 71.8 mW. The halfbands, which run on every cycle,
+were left ungated and are now a sixth of the power.

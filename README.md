@@ -14,39 +14,45 @@ long edges.
 
 Release 2.0 carries release 1.2's DROPS clear and ID 0x4C57_0002 in the RTL
 and adds clock gating to recover power
-([specification](doc/specification.rst), Clock gating). Its layout is being
-built, and its figures will come from its whole sign-off run.
+(specification, Clock gating). Its layout, `route-5`, was built by the
+committed flow from synthesis. The whole `signoff run --record` that `make
+signoff` ran in a clean clone of commit `49455f6` ended SIGNOFF PASS with 29
+checks passed in func, shift and capture at the slow and fast corners, and
+power is 70.9 mW on the workload against 119.0 mW in release 1.2. Every
+project script passed on that layout but one figure of the clock report
+(`clock-leg` below), so release 2.0 is not yet signed off as a whole.
+Figures below are from that run ([route-5](runs/route-5.rst)).
 
 ![Routed layout](runs/routed.png)
 
 ## Targets
 
-| Target | Limit | Release 2.0 |
+| Target | Limit | Release 2.0 (`route-5`) |
 |---|---|---|
-| clk_mod, functional and capture | 7.5 ns (133.33 MHz) | not yet measured |
-| hclk, functional and capture | 10 ns (100 MHz) | not yet measured |
-| scan_clk, shift | 40 ns (25 MHz) | not yet measured |
-| Hold, slow and fast corners | 0.05 ns uncertainty | not yet measured |
-| Electrical limits | Liberty and SDC slew, capacitance, fanout 8 | not yet measured |
-| Insertion, skew | 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk), skew 0.6 ns, clk_mod port-to-controller leg 0.65 ns | not yet measured |
-| Modulator bus and `rst_mod_n` from the clk_mod pin | 0.4 to 3.0 ns after the edge at the pin | not yet measured |
-| Throughput | at least 500 samples per 1000 cycles | not yet measured |
-| Latency, pins to FIFO write | at most 72 clk_mod cycles | not yet measured |
-| Size | about 32,000 cells planned, corrected to 51,948 at 47 taps | not yet measured |
-| Outline | die area at most 2,815,200 um2, fixed in the flow settings | not yet measured |
-| Utilization | 52% at the start | not yet measured |
-| Routing layers, supply | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | not yet measured |
-| Static IR drop | 2% per rail | not yet measured |
-| Power | at most 95 mW on the workload at the typical corner (release 1.2: 119.0 mW in the sixth ECO run, [power-1](runs/power-1.rst)) | not yet measured |
-| DRC, LVS | none | not yet measured |
-| Equivalence, crossings, structure | proved, listed | not yet measured |
-| Gate-level bench | every run on both netlists | not yet measured |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | not yet measured |
-| Clock controllers | two pulses per capture, none in shift | not yet measured |
-| Scan | 16 chains, each in one domain | not yet measured |
-| No unknown control output after reset | four-state simulation | not yet measured |
-| Bench mutants | 85% of 30, 70% of 20 in control | not yet measured |
-| Coverage | 90% of lines and branches | not yet measured |
+| clk_mod, functional and capture | 7.5 ns (133.33 MHz) | met: setup +0.153 ns at the slow corner |
+| hclk, functional and capture | 10 ns (100 MHz) | met (sign-off slack 63 of 63) |
+| scan_clk, shift | 40 ns (25 MHz) | met: setup +6.139 ns at the slow corner |
+| Hold, slow and fast corners | 0.05 ns uncertainty | met: +0.245 ns (func, slow), +0.031 ns (shift, fast) |
+| Electrical limits | Liberty and SDC slew, capacitance, fanout 8 | met at every corner in every mode (28 of 28) |
+| Insertion, skew | 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk), skew 0.6 ns, clk_mod port-to-controller leg 0.65 ns | slow corner: clk_mod 1.94 to 2.65 ns (capture), skew 0.44; hclk 2.16 to 2.54 ns, skew 0.10; scan_clk 2.58 to 3.02 ns; leg 0.616 ns; the plan's 2.0 ns from controller to farthest register missed by 0.036 ns (`clock-leg`) |
+| Modulator bus and `rst_mod_n` from the clk_mod pin | 0.4 to 3.0 ns after the edge at the pin | met in func and capture at both corners (`scripts/bus_timing`) |
+| Throughput | at least 500 samples per 1000 cycles | 500 |
+| Latency, pins to FIFO write | at most 72 clk_mod cycles | 48 (57 to m_axis) |
+| Size | about 32,000 cells planned, corrected to 51,948 at 47 taps | 52,990 cells at synthesis, 50,698 logic cells |
+| Outline | die area at most 2,815,200 um2, fixed in the flow settings | die 4,092.00 x 687.96 um (2,815,132 um2), unchanged |
+| Utilization | 52% at the start | 51.7% placed by the synthesised cells and macros, 61.9% routed |
+| Routing layers, supply | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | nothing above Metal5 (2.91 m of wire); routing, antenna and grid checks pass |
+| Static IR drop | 2% per rail | 0.085% at 70.9 mW |
+| Power | at most 95 mW on the workload at the typical corner (release 1.2: 119.0 mW in the sixth ECO run, [power-1](runs/power-1.rst)) | 70.9 mW (clock 18.3, flops 25.8, macros 16.3), 40% below release 1.2 |
+| DRC, LVS | none | DRC clean (main, back-end and well decks; extra decks left out), LVS clean |
+| Equivalence, crossings, structure | proved, listed | equiv and rtl pass; crossings 14 of 14; structure 7 of 7 |
+| Gate-level bench | every run on both netlists | 20 of 20 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | `make views` in the same `make signoff` |
+| Clock controllers | two pulses per capture, none in shift | 20 captures, two pulses in each domain, each with its functional clock, none in shift, on the RTL and the final netlist |
+| Scan | 16 chains, each in one domain | 16 chains (15 of 535 to 545 flops, one of 633) shift through on the final netlist |
+| No unknown control output after reset | four-state simulation | 15,594 checks, no X or Z |
+| Bench mutants | 85% of 30, 70% of 20 in control | 29 of 30; control 20 of 20 |
+| Coverage | 90% of lines and branches | lines 99.76%, branches 99.22% |
 
 ## Using it
 
@@ -56,12 +62,13 @@ CI runs the test command through `.ci/run`:
 
 It runs the function checks on the RTL beside the flow through global
 placement, its checks, `signoff run --early` and the scan shift. CI aims at
-20 minutes. The last measured dry run (commit `045c3d8`, idle machine) took
-29 minutes, 20 of them in global placement, most of that in routability
-iterations that did not lower the congestion estimate
-([ci-1](runs/ci-1.rst)). Release 2.0 leaves the routability mode out of
-global placement (`flow/config.mk`), and CI no longer runs `make eco-bench`.
-No CI time has been measured since.
+20 minutes. An idle dry run of commit `045c3d8` took 29 minutes, 20 of them
+in global placement, most of that in routability iterations that did not
+lower the congestion estimate. Release 2.0 leaves the routability mode out
+of global placement (`flow/config.mk`), and CI no longer runs the
+patched-copy bench. A dry run of commit `9c53399` from a clean clone with an
+empty home then took 24 minutes (1,444 s) beside a detailed route, 13.3 of
+them in global placement ([ci-1](runs/ci-1.rst)).
 
 `make signoff` builds the design from a clean checkout to GDS, writes the
 hand-off views and runs the whole `signoff run --record` beside the project's
@@ -94,7 +101,7 @@ The earlier releases' figures, builds, rebuilds and ECO runs are in
 |---|---|---|---|---|
 | 1.1 | `7937472` | `route-4` | SIGNOFF PASS | [release-2](runs/release-2.rst) |
 | 1.2 | `4ca3aea` | DROPS clear as an ECO on `route-4`, sixth ECO run | SIGNOFF PASS | [release-3](runs/release-3.rst) |
-| 2.0 | open | clock gating, being built | not yet signed off | none yet |
+| 2.0 | open | `route-5`, clock gating | SIGNOFF PASS; clock report leg open | [route-5](runs/route-5.rst) |
 
 `make release-build RELEASE=1.1` (or `1.2`) exports the release commit with
 `git archive` into `build/release-1.1`, links the copy's `build/` to
@@ -111,11 +118,30 @@ but its recipe was checked with `make -n` and its export step was run alone.
 
 ## Open items
 
-The pending list, now in `tb/pending`, holds two rows.
+The pending list, now in `tb/pending`, holds three rows.
+
+- `clock-leg`. On `route-5` the clk_mod leg from the controller output to
+  the farthest register is 2.036 ns at the slow corner against the plan's
+  2.0 ns, at a delay-line read data register under the gate of a group
+  that spans 1,140 um. Insertion (2.651 ns) and skew (0.439 ns) stay within
+  the specification's limits.
 
 - `drc-extra-decks`. The kit's extra decks extra0 and extra4 did not end on
   `route-1` (more than 2 hours) or `route-2` (4 hours). On `route-4`'s GDS
   extra0 ended clean after 4 h 53 min and extra4 had not ended after 5 h 57
   min ([drc-1](runs/drc-1.rst)), so the whole run sets `[decks] extra_rules =
   false`. The extra decks were not run on release 2.0's GDS.
-- `ci-time`. CI aims at 20 minutes and last measured 29 (see above).
+- `ci-time`. CI aims at 20 minutes and last measured 24 beside a detailed
+  route (see above). No idle run was made for release 2.0.
+
+Weaknesses that stay listed:
+
+- One mutant survives in release 2.0's draw (29 of 30 caught, control 20 of
+  20): `u_bcast.g_tree[7].bus` without its reset. That register takes the
+  value of a reset register in every clk_mod cycle. Before its first edge
+  it can only load tree 7's shadow copies, and the next broadcast loads
+  every shadow again before any commit, so no port can show the mutant and
+  no testbench can catch it. Sign-off's proof did not settle it within its
+  time.
+- The testbench does not catch a drop in the clear cycle of DROPS that is
+  left uncounted.
