@@ -151,6 +151,14 @@ that the stage reached does not give.
      - \-
      - 0 (main decks)
      - 1,105,744
+   * - `release-4 <release-4.rst>`_
+     - release run of release 2.0 on route-5, SIGNOFF PASS, record equal
+     - +0.153
+     - 0
+     - +0.031 (sign-off, fast corner)
+     - \-
+     - 0 (main decks)
+     - 1,092,124
    * - `exceptions-1 <exceptions-1.rst>`_
      - endpoints under each timing exception on route-4; resets timed against scan_clk in shift
      - +0.121

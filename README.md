@@ -101,7 +101,7 @@ The earlier releases' figures, builds, rebuilds and ECO runs are in
 |---|---|---|---|---|
 | 1.1 | `7937472` | `route-4` | SIGNOFF PASS | [release-2](runs/release-2.rst) |
 | 1.2 | `4ca3aea` | DROPS clear as an ECO on `route-4`, sixth ECO run | SIGNOFF PASS | [release-3](runs/release-3.rst) |
-| 2.0 | open | `route-5`, clock gating | SIGNOFF PASS; clock report leg open | [route-5](runs/route-5.rst) |
+| 2.0 | `c9f43b7` | `route-5`, clock gating | SIGNOFF PASS (release run, 30 passed); clock report leg open | [release-4](runs/release-4.rst), [route-5](runs/route-5.rst) |
 
 `make release-build RELEASE=1.1` (or `1.2`) exports the release commit with
 `git archive` into `build/release-1.1`, links the copy's `build/` to
