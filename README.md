@@ -21,38 +21,38 @@ checks passed in func, shift and capture at the slow and fast corners, and
 power is 70.9 mW on the workload against 119.0 mW in release 1.2. Every
 project script passed on that layout but one figure of the clock report
 (`clock-leg` below), so release 2.0 is not yet signed off as a whole.
-Figures below are from that run ([route-5](runs/route-5.rst)).
+Figures below are from that run and the scripts beside it, at commit `49455f6` on the layout of commit `6654d60`'s flow ([route-5](runs/route-5.rst)); the release run of `c9f43b7` gave the same figures ([release-4](runs/release-4.rst)).
 
 ![Routed layout](runs/routed.png)
 
 ## Targets
 
-| Target | Limit | Release 2.0 (`route-5`) |
-|---|---|---|
-| clk_mod, functional and capture | 7.5 ns (133.33 MHz) | met: setup +0.153 ns at the slow corner |
-| hclk, functional and capture | 10 ns (100 MHz) | met (sign-off slack 63 of 63) |
-| scan_clk, shift | 40 ns (25 MHz) | met: setup +6.139 ns at the slow corner |
-| Hold, slow and fast corners | 0.05 ns uncertainty | met: +0.245 ns (func, slow), +0.031 ns (shift, fast) |
-| Electrical limits | Liberty and SDC slew, capacitance, fanout 8 | met at every corner in every mode (28 of 28) |
-| Insertion, skew | 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk), skew 0.6 ns, clk_mod port-to-controller leg 0.65 ns | slow corner: clk_mod 1.94 to 2.65 ns (capture), skew 0.44; hclk 2.16 to 2.54 ns, skew 0.10; scan_clk 2.58 to 3.02 ns; leg 0.616 ns; the plan's 2.0 ns from controller to farthest register missed by 0.036 ns (`clock-leg`) |
-| Modulator bus and `rst_mod_n` from the clk_mod pin | 0.4 to 3.0 ns after the edge at the pin | met in func and capture at both corners (`scripts/bus_timing`) |
-| Throughput | at least 500 samples per 1000 cycles | 500 |
-| Latency, pins to FIFO write | at most 72 clk_mod cycles | 48 (57 to m_axis) |
-| Size | about 32,000 cells planned, corrected to 51,948 at 47 taps | 52,990 cells at synthesis, 50,698 logic cells |
-| Outline | die area at most 2,815,200 um2, fixed in the flow settings | die 4,092.00 x 687.96 um (2,815,132 um2), unchanged |
-| Utilization | 52% at the start | 51.7% placed by the synthesised cells and macros, 61.9% routed |
-| Routing layers, supply | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | nothing above Metal5 (2.91 m of wire); routing, antenna and grid checks pass |
-| Static IR drop | 2% per rail | 0.085% at 70.9 mW |
-| Power | at most 95 mW on the workload at the typical corner (release 1.2: 119.0 mW in the sixth ECO run, [power-1](runs/power-1.rst)) | 70.9 mW (clock 18.3, flops 25.8, macros 16.3), 40% below release 1.2 |
-| DRC, LVS | none | DRC clean (main, back-end and well decks; extra decks left out), LVS clean |
-| Equivalence, crossings, structure | proved, listed | equiv and rtl pass; crossings 14 of 14; structure 7 of 7 |
-| Gate-level bench | every run on both netlists | 20 of 20 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | `make views` in the same `make signoff` |
-| Clock controllers | two pulses per capture, none in shift | 20 captures, two pulses in each domain, each with its functional clock, none in shift, on the RTL and the final netlist |
-| Scan | 16 chains, each in one domain | 16 chains (15 of 535 to 545 flops, one of 633) shift through on the final netlist |
-| No unknown control output after reset | four-state simulation | 15,594 checks, no X or Z |
-| Bench mutants | 85% of 30, 70% of 20 in control | 29 of 30; control 20 of 20 |
-| Coverage | 90% of lines and branches | lines 99.76%, branches 99.22% |
+| Target | Limit | Release 2.0 (`route-5`) | Run |
+|---|---|---|---|
+| clk_mod, functional and capture | 7.5 ns (133.33 MHz) | met: setup +0.153 ns at the slow corner | whole sign-off run (`make signoff`, `49455f6`) |
+| hclk, functional and capture | 10 ns (100 MHz) | met (sign-off slack 63 of 63) | whole sign-off run (`make signoff`, `49455f6`) |
+| scan_clk, shift | 40 ns (25 MHz) | met: setup +6.139 ns at the slow corner | whole sign-off run (`make signoff`, `49455f6`) |
+| Hold, slow and fast corners | 0.05 ns uncertainty | met: +0.245 ns (func, slow), +0.031 ns (shift, fast) | whole sign-off run (`make signoff`, `49455f6`) |
+| Electrical limits | Liberty and SDC slew, capacitance, fanout 8 | met at every corner in every mode (28 of 28) | whole sign-off run (`make signoff`, `49455f6`) |
+| Insertion, skew | 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk), skew 0.6 ns, clk_mod port-to-controller leg 0.65 ns | slow corner: clk_mod 1.94 to 2.65 ns (capture), skew 0.44; hclk 2.16 to 2.54 ns, skew 0.10; scan_clk 2.58 to 3.02 ns; leg 0.616 ns; the plan's 2.0 ns from controller to farthest register missed by 0.036 ns (`clock-leg`) | `scripts/clock_report.tcl` in that `make signoff` |
+| Modulator bus and `rst_mod_n` from the clk_mod pin | 0.4 to 3.0 ns after the edge at the pin | met in func and capture at both corners (`scripts/bus_timing`) | `scripts/bus_timing` in that `make signoff` |
+| Throughput | at least 500 samples per 1000 cycles | 500 | whole sign-off run (`make signoff`, `49455f6`) |
+| Latency, pins to FIFO write | at most 72 clk_mod cycles | 48 (57 to m_axis) | whole sign-off run (`make signoff`, `49455f6`) |
+| Size | about 32,000 cells planned, corrected to 51,948 at 47 taps | 52,990 cells at synthesis, 50,698 logic cells | sign-off size |
+| Outline | die area at most 2,815,200 um2, fixed in the flow settings | die 4,092.00 x 687.96 um (2,815,132 um2), unchanged | whole sign-off run (`make signoff`, `49455f6`) |
+| Utilization | 52% at the start | 51.7% placed by the synthesised cells and macros, 61.9% routed | placement: `make place-check` (`check_floorplan`) at `4752cc1`; routed: sign-off |
+| Routing layers, supply | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | nothing above Metal5 (2.91 m of wire); routing, antenna and grid checks pass | whole sign-off run (`make signoff`, `49455f6`) |
+| Static IR drop | 2% per rail | 0.085% at 70.9 mW | whole sign-off run (`make signoff`, `49455f6`) |
+| Power | at most 95 mW on the workload at the typical corner (release 1.2: 119.0 mW in the sixth ECO run, [power-1](runs/power-1.rst)) | 70.9 mW (clock 18.3, flops 25.8, macros 16.3), 40% below release 1.2 | whole sign-off run (`make signoff`, `49455f6`) |
+| DRC, LVS | none | DRC clean (main, back-end and well decks; extra decks left out), LVS clean | whole sign-off run (`make signoff`, `49455f6`) |
+| Equivalence, crossings, structure | proved, listed | equiv and rtl pass; crossings 14 of 14; structure 7 of 7 | whole sign-off run (`make signoff`, `49455f6`) |
+| Gate-level bench | every run on both netlists | 20 of 20 | whole sign-off run (`make signoff`, `49455f6`) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | `make views` in the same `make signoff` | `make views` in that `make signoff` |
+| Clock controllers | two pulses per capture, none in shift | 20 captures, two pulses in each domain, each with its functional clock, none in shift, on the RTL and the final netlist | `scripts/occ_pulse` in that `make signoff` |
+| Scan | 16 chains, each in one domain | 16 chains (15 of 535 to 545 flops, one of 633) shift through on the final netlist | `scripts/scan_shift` in that `make signoff` |
+| No unknown control output after reset | four-state simulation | 15,594 checks, no X or Z | `scripts/four_state` in that `make signoff` |
+| Bench mutants | 85% of 30, 70% of 20 in control | 29 of 30; control 20 of 20 | whole sign-off run (`make signoff`, `49455f6`) |
+| Coverage | 90% of lines and branches | lines 99.76%, branches 99.22% | whole sign-off run (`make signoff`, `49455f6`) |
 
 ## Using it
 
