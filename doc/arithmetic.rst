@@ -112,8 +112,10 @@ HB2 79  0.00027         90.31            96.89
 Output
 ------
 
-The output sample is ``o[m] = sat16(s[m] - 32768)``, 4096 LSB per element, so
-a steady mid-scale input (8 elements) gives 0. Word w, counted from the
+The output sample is ``o[m] = sat16(s[m] - 32768)``, 4096 LSB per element.
+A steady mid-scale input (8 elements) gives u = 32769 and s = 32767, so
+o = -1 at 47 taps (0 at 79 taps), because the quantised halfbands' gain at
+DC is not exactly 1. Word w, counted from the
 locking strobe, is ``{o[4w+3], o[4w+2], o[4w+1], o[4w]}`` with ``o[4w]`` in
 bits 15:0. No word is written before lock.
 
@@ -296,7 +298,9 @@ elements after each window, and the bound in the table includes the loop
 bias for the largest error. With the shift of 28 the residual first falls
 below the bound after 140 to 166 windows, and then stays within 2 LSB, the
 rest being signal noise. With the shift of 32 the same windows remove only a
-quarter of the error.
+quarter of the error. The errors of each pattern have zero mean. A common
+error (a DAC gain error) is not corrected, and its output offset counts as
+signal in Estimate noise, so short windows then settle above the bound.
 
 ==========  ===  =======  ===========  ========================  ====================
 errors      k    shift    bound (LSB)  first below the bound     largest after (LSB)
@@ -338,9 +342,10 @@ Model and scripts
 
 The model takes one ``(mod_sel, mod_frame)`` pair per ``clk_mod`` cycle from
 the first cycle after reset release and returns the output samples, the FIFO
-words and each window's sums, estimates and coefficients. It samples
-``CAL_EN`` and the window setting at cycle F + 2m + 1 of each correlation
-sample. It applies a committed set from input cycle F + 2m + 288, where m is
+words and each window's sums, estimates and coefficients. For correlation
+sample m it takes ``CAL_EN`` in cycle F + 2m + 14 and the window setting in
+cycle F + 2m + 15, as the RTL does, and it uses one DELAY for the whole
+run. It applies a committed set from input cycle F + 2m + 288, where m is
 the window's last correlation sample. That delay is the model argument
 ``commit_lag``. The RTL's commit cycle is not visible at the ports, so a
 testbench that compares a calibration run word for word finds it as the one

@@ -99,10 +99,11 @@ In test mode each reset also reaches the other clock domain directly, so a
 reset must never change while ``scan_en`` is low. The constraints bound these
 paths by half the scan period.
 
-If ``scan_en`` rises before the hclk pulses are over, the hclk domain
-captures only one pulse or none. Each controller arms again after three
-cycles of its clock with ``scan_en`` high, which every load covers many
-times over.
+Each controller sees ``scan_en`` through its two-flop synchroniser, so
+pulses already armed go on after ``scan_en`` rises at the pin. A capture
+with ``scan_en`` low for less than 105 ns can give each domain none, one or
+two pulses. Each controller arms again once ``scan_en`` has been high for
+105 ns, which every load covers many times over.
 
 
 Minimum wait

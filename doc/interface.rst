@@ -208,15 +208,17 @@ Bits               Sample
 63:48              o[4w+3]
 =================  ========
 
-Each sample is a 16-bit two's complement value with 4,096 LSB per element,
-and 0 at mid-scale (8 of the 16 elements selected). A new word is written
-into the FIFO every 8 clk_mod cycles.
+Each sample is a 16-bit two's complement value with 4,096 LSB per element.
+A steady mid-scale input (8 of the 16 elements selected) gives -1 at 47
+taps, because the quantised halfbands' gain at DC is not exactly 1. A new
+word is written into the FIFO every 8 clk_mod cycles.
 
 ``m_axis_tvalid`` never depends on ``m_axis_tready``. Once a word is
 presented, ``m_axis_tvalid`` and ``m_axis_tdata`` hold until the hclk edge
 at which ``m_axis_tready`` is high, and this also holds across a reset of
 the clk_mod domain. The next word can be presented in the cycle after the
-handshake. Words leave in the order they were written, each exactly once.
+handshake. While words are stored and ``m_axis_tready`` is high, a word is
+presented every second hclk cycle on average. Words leave in the order they were written, each exactly once.
 TLAST, TKEEP, TSTRB, TUSER, TID and TDEST are not used.
 
 The FIFO holds 256 words. With ``m_axis_tready`` held low, at least 256
@@ -367,7 +369,9 @@ written setting is in use on the clk_mod side at most 16 hclk cycles plus 16
 clk_mod cycles after the end of the write's data phase. The STATUS and COEF
 snapshot is taken in one clk_mod cycle and refreshed continuously. A change
 on the clk_mod side is seen in STATUS and COEF within 16 clk_mod cycles
-plus 16 hclk cycles.
+plus 16 hclk cycles, counted from the cycle in which the change is made
+there (the cycle in which the trees switch, the lock cycle F, or the drop's
+write slot).
 
 A new DELAY is used from the cycle it arrives, also inside an open window.
 A new WINDOW is read at the start of the next window. CAL_EN is described
@@ -429,9 +433,34 @@ open window is dropped, and the states, the coefficients and WINDOWS hold.
 Writing CAL_EN = 1 again opens a fresh window at the next correlation
 sample. Coefficients and states are reset only by ``rst_mod_n``.
 
+Each correlation sample takes its settings in four clk_mod cycles, counted
+from F, the cycle of the locking ``mod_frame``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cycle
+     - Setting taken for correlation sample m
+   * - F + 2m + 1, F + 2m + 2
+     - the delay line reads the interval's two vectors, those of input
+       cycles F + 2m - DELAY and F + 2m + 1 - DELAY, each with the DELAY in
+       use in its own read cycle
+   * - F + 2m + 14
+     - CAL_EN, into the correlator's copy of it, which is used in the next
+       cycle
+   * - F + 2m + 15
+     - WINDOW, when o[m] reaches the correlator and opens a window
+
+A set that arrives between these cycles splits one sample. Its two vectors
+can be read with two DELAY values, and CAL_EN and WINDOW can come from a
+newer set than the DELAY of both vectors.
+
 A commit switches all eight phases in one clk_mod cycle, between two
-captured vectors. The commit cycle is not visible at the ports, so a
-testbench should compare the output exactly while the coefficients are
+captured vectors. The estimator loads its result at a fixed time, so the
+commit comes in cycle F + 2m + 1211, exactly 1,210 cycles after cycle
+F + 2m + 1 of the window's last correlation sample m. The commit cycle is
+not visible at the ports, so a testbench should compare the output exactly while the coefficients are
 constant, and across a commit it should find the one switch cycle at which
 the model's output, with the old set before and the new set after, matches
 every sample.
@@ -471,8 +500,12 @@ and the two can be released in either order.
      - keep running
      - cleared, no word until the next lock
    * - FIFO
-     - emptied, words written until the flush ends are lost and not counted
-     - emptied, words not yet presented are lost
+     - emptied, words written until the flush ends are lost and not counted.
+       The clk_mod side sees the assertion at its second clk_mod edge. A
+       word due before that is still written, or dropped and counted.
+     - emptied from the second hclk edge after the assertion, and words
+       not presented by then are lost. Words presented at the first two
+       edges can still be of the old lock.
    * - AXI4-Stream
      - the presented word is lost
      - a presented word keeps ``m_axis_tvalid`` until its handshake
@@ -512,8 +545,8 @@ once both reset copies have left their hold. It clears a count that is
 still 0.
 
 After either reset, every word that reaches ``m_axis_tdata`` is a whole word
-of the current lock's sequence, in order, and no word from before the reset
-appears except the one already presented.
+of the current lock's sequence, in order. No word from before the reset is
+presented after the second hclk edge that follows the assertion.
 
 
 Requests that meet

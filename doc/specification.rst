@@ -266,8 +266,11 @@ exactly the edge that writes it. That count is printed as
 ``FIGURE latency_cycles`` (48 at 47 taps, against 49 in the table above).
 The free-running delay to ``m_axis_tdata`` is printed as
 ``FIGURE latency_to_m_axis_cycles`` (57 at 47 taps). It also contains the
-FIFO crossing and the output stage, and a longer HB2 must keep it within 72
-cycles as well.
+FIFO crossing and the output stage, about 9.5 clk_mod cycles at clk_mod
+7.5 ns and hclk 10 ns. At 79 taps the centre word is written 64 cycles
+after the capturing edge and presented on ``m_axis_tdata`` about 74 cycles
+after it (73.4 to 74.5 over the phase of hclk). The 72-cycle limit applies
+to the FIFO write, which both lengths meet.
 
 
 Clocks, resets and modes
@@ -317,8 +320,8 @@ each domain passes the functional clock when ``test_mode`` is 0. When it is
 1, the domain clock is ``scan_clk`` ORed with the functional clock through a
 clock gate. The gate opens for exactly two functional cycles after the
 controller's own two-flop synchroniser, clocked by the free-running
-functional clock, sees ``scan_en`` fall, and it is closed while ``scan_en``
-is high. ``u_occ_h`` starts its two pulses only after the done of
+functional clock, sees ``scan_en`` fall, and it is closed while its
+synchronised copy of ``scan_en`` is high. ``u_occ_h`` starts its two pulses only after the done of
 ``u_occ_mod`` has passed a two-flop synchroniser on hclk, so the clk_mod
 domain captures first and the crossings between the domains see a fixed
 order. The capture protocol holds ``scan_clk`` low from the last shift edge

@@ -33,6 +33,11 @@ CORRELATION_FIRST = 128
 # first cycle corrected with the new set. The RTL fixes the real figure.
 COMMIT_LAG = 288
 
+# Cycles after F + 2m at which the correlator takes CAL_EN and WINDOW for
+# correlation sample m, when o[m] reaches it
+CAL_EN_CYCLE = 14
+WINDOW_CYCLE = 15
+
 
 def round_shift(value, shift):
     """Nearest, ties away from zero (exact for Python ints)."""
@@ -237,14 +242,14 @@ class Lugworm:
         position = 0
         while position < len(candidates):
             m = candidates[position]
-            if not self._setting(self.cal_enable, lock + 2 * m + 1):
+            if not self._setting(self.cal_enable, lock + 2 * m + CAL_EN_CYCLE):
                 position += 1
                 continue
-            k = clamp(int(self._setting(self.window, lock + 2 * m + 1)), 4, 20)
+            k = clamp(int(self._setting(self.window, lock + 2 * m + WINDOW_CYCLE)), 4, 20)
             size = 1 << k
             batch = []
             while (position < len(candidates) and len(batch) < size
-                   and self._setting(self.cal_enable, lock + 2 * candidates[position] + 1)):
+                   and self._setting(self.cal_enable, lock + 2 * candidates[position] + CAL_EN_CYCLE)):
                 batch.append(candidates[position])
                 position += 1
             open_window = {"k": k, "first": batch[0], "samples": len(batch),

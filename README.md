@@ -34,7 +34,7 @@ Figures below are from that run and the scripts beside it, at commit `49455f6` o
 | scan_clk, shift | 40 ns (25 MHz) | met: setup +6.139 ns at the slow corner | whole sign-off run (`make signoff`, `49455f6`) |
 | Hold, slow and fast corners | 0.05 ns uncertainty | met: +0.245 ns (func, slow), +0.031 ns (shift, fast) | whole sign-off run (`make signoff`, `49455f6`) |
 | Electrical limits | Liberty and SDC slew, capacitance, fanout 8 | met at every corner in every mode (28 of 28) | whole sign-off run (`make signoff`, `49455f6`) |
-| Insertion, skew | 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk), skew 0.6 ns, clk_mod port-to-controller leg 0.65 ns | slow corner: clk_mod 1.94 to 2.65 ns (capture), skew 0.44; hclk 2.16 to 2.54 ns, skew 0.10; scan_clk 2.58 to 3.02 ns; leg 0.616 ns; the plan's 2.0 ns from controller to farthest register missed by 0.036 ns (`clock-leg`) | `scripts/clock_report.tcl` in that `make signoff` |
+| Insertion, skew | 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk), skew 0.6 ns, clk_mod port-to-controller leg 0.65 ns | slow corner: clk_mod 2.21 to 2.65 ns (capture), skew 0.44; hclk 2.44 to 2.54 ns, skew 0.10; scan_clk 2.58 to 3.02 ns; leg 0.616 ns; the plan's 2.0 ns from controller to farthest register missed by 0.036 ns (`clock-leg`) | `scripts/clock_report.tcl` in that `make signoff` |
 | Modulator bus and `rst_mod_n` from the clk_mod pin | 0.4 to 3.0 ns after the edge at the pin | met in func and capture at both corners (`scripts/bus_timing`) | `scripts/bus_timing` in that `make signoff` |
 | Throughput | at least 500 samples per 1000 cycles | 500 | whole sign-off run (`make signoff`, `49455f6`) |
 | Latency, pins to FIFO write | at most 72 clk_mod cycles | 48 (57 to m_axis) | whole sign-off run (`make signoff`, `49455f6`) |
