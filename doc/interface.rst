@@ -371,7 +371,9 @@ snapshot is taken in one clk_mod cycle and refreshed continuously. A change
 on the clk_mod side is seen in STATUS and COEF within 16 clk_mod cycles
 plus 16 hclk cycles, counted from the cycle in which the change is made
 there (the cycle in which the trees switch, the lock cycle F, or the drop's
-write slot).
+write slot). A reset of either side holds both toggles of each handshake at
+0, so a set or snapshot in flight when the reset is asserted is never taken,
+and a fresh one is sent after the release.
 
 A new DELAY is used from the cycle it arrives, also inside an open window.
 A new WINDOW is read at the start of the next window. CAL_EN is described

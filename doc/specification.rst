@@ -689,12 +689,12 @@ with their flops and their share of release 1.2's power on the workload
      - ``send`` (clk_mod)
      - 1.09 mW
    * - ``u_stat_sync.u_take_gate``
-     - ``ack`` and the hclk status copy
-     - 219
+     - the hclk status copy
+     - 218
      - ``take`` (hclk)
      - 0.95 mW
 
-That is 4,165 of the 8,752 flops (8,736 on the scan chains and 16 in the
+That is 4,164 of the 8,752 flops (8,736 on the scan chains and 16 in the
 clock controllers). Each gate's enable is formed from
 registers of its own clock domain: the broadcast registers of
 ``u_bcast``, the capture tag of ``u_capture``, the estimator's outputs, and

@@ -43,14 +43,17 @@ module cfg_sync #(
     );
 
     // Send the settings again after every acknowledge
+    // The request is held at 0 while the clk_mod side is in reset, as the
+    // acknowledge is there, so a set in flight when rst_mod_n falls is never
+    // taken and the registers' values are sent after the release.
     reg        request;
     wire       send = mod_ready_h & (ack_h == request);
 
     always @(posedge hclk or negedge hresetn)
         if (!hresetn)
             request <= 1'b0;
-        else if (send)
-            request <= ~request;
+        else
+            request <= mod_ready_h & (request ^ send);
 
     // Hold the settings while they cross
     // No reset here: a reset would change the word at an arbitrary time while
@@ -88,17 +91,25 @@ module cfg_sync #(
         .q    (request_m)
     );
 
+    // Acknowledge each set taken
+    // The acknowledge is held at 0 while the hclk side is in reset, as the
+    // request is there. While the copy of hresetn is high, request_m equals
+    // ack except in the cycle of a take, so this loads request_m at a take.
+    always @(posedge clk_mod or negedge rst_mod_n)
+        if (!rst_mod_n)
+            ack <= 1'b0;
+        else
+            ack <= h_ready_m & request_m;
+
     // Take the held settings
     wire take = h_ready_m & (request_m != ack);
 
     always @(posedge clk_mod or negedge rst_mod_n)
         if (!rst_mod_n) begin
-            ack <= 1'b0;
             m_cal_en <= 1'b0;
             m_delay <= DELAY_RESET;
             m_window <= 5'd16;
         end else if (take) begin
-            ack <= request_m;
             m_cal_en <= held[13];
             m_delay <= held[12:5];
             m_window <= held[4:0];

@@ -47,14 +47,17 @@ module stat_sync (
     );
 
     // Send a fresh snapshot after every acknowledge
+    // The request is held at 0 while the hclk side is in reset, as the
+    // acknowledge is there, so a snapshot in flight when hresetn falls is
+    // never taken and a fresh one is sent after the release.
     reg  request;
     wire send = h_ready_m & (ack_m == request);
 
     always @(posedge clk_mod or negedge rst_mod_n)
         if (!rst_mod_n)
             request <= 1'b0;
-        else if (send)
-            request <= ~request;
+        else
+            request <= h_ready_m & (request ^ send);
 
     // Hold the snapshot while it crosses
     // No reset here: a reset would change the word at an arbitrary time while
@@ -122,6 +125,16 @@ module stat_sync (
         .q    (request_h)
     );
 
+    // Acknowledge each snapshot taken
+    // The acknowledge is held at 0 while the clk_mod side is in reset, as the
+    // request is there. While the copy of rst_mod_n is high, request_h equals
+    // ack except in the cycle of a take, so this loads request_h at a take.
+    always @(posedge hclk or negedge hresetn)
+        if (!hresetn)
+            ack <= 1'b0;
+        else
+            ack <= mod_ready_h & request_h;
+
     // Take the snapshot
     wire take = mod_ready_h & (request_h != ack);
     wire take_clk;
@@ -134,14 +147,12 @@ module stat_sync (
 
     always @(posedge take_clk or negedge hresetn)
         if (!hresetn) begin
-            ack <= 1'b0;
             h_coef <= 192'd0;
             h_windows <= 16'd0;
             h_drops <= 8'd0;
             h_locked <= 1'b0;
             h_cal_running <= 1'b0;
         end else begin
-            ack <= request_h;
             h_coef <= held[191:0];
             h_windows <= held[207:192];
             h_drops <= held[215:208];

@@ -904,12 +904,69 @@
                      release_time));
   endtask
 
+  // Reset values in use from sample 0 of the new epoch
+  function automatic void settings_from_reset();
+    setting_t entry;
+    entry.first_sample = 0;
+    entry.cal_en = 0;
+    entry.delay = delay_reset;
+    entry.window = 16;
+    settings.delete();
+    settings.push_back(entry);
+  endfunction
+
+  // Reset the clk_mod side 'offset' clk_mod cycles after a word is held on
+  // m_axis, and write DELAY and WINDOW 4 while it is low. hclk is then stopped
+  // from the release to the setting slot of cycle 334, so that the clk_mod side
+  // runs on the reset values (CAL_EN 0) over sample 128 and the registers'
+  // values arrive before sample 192. A set held from before the reset, with
+  // CAL_EN 1 and WINDOW 5, would open the first window at sample 128 with 32
+  // samples instead of at sample 192 with 16.
+  localparam int STOPPED_UNTIL = 2 * 128 + 78;
+
+  task automatic settings_across_reset_mod(int offset, int delay);
+    int coef [ELEMENTS];
+    int seen;
+    real resume;
+    ready_mode = READY_LOW;
+    wait_hclk(2);
+    while (m_axis_tvalid !== 1'b1) @(posedge hclk);
+    wait_mod_cycles(offset);
+    assert_mod_reset();
+    write_setting(REG_DELAY, delay);
+    write_setting(REG_WINDOW, 4);
+    ready_mode = READY_ALWAYS;
+    wait_hclk(30);
+    if (stale_allowed) fail("the word presented at rst_mod_n did not complete");
+
+    // One stretched low phase of hclk from just after the release
+    release_mod();
+    resume = cycle_time[0] + (real'(STOPPED_UNTIL) + 0.4) * mod_period;
+    @(posedge hclk);
+    hclk_shift = resume - $realtime - hclk_period;
+    settings_from_reset();
+    wait_hclk(1);
+    note($sformatf("hclk stopped from the release to driver cycle %0d", mod_cycle - 1));
+    wait_hclk(4);
+    record_settings(effective_sample());
+
+    // A second window of 32 samples keeps the next reset clear of a commit
+    write_setting(REG_WINDOW, 5);
+    wait_commit(1, 5000);
+    check_calibration($sformatf("first window after rst_mod_n with hclk stopped, DELAY %0d written in reset", delay),
+                      coef, seen);
+    if (prediction_broken)
+      fail($sformatf("rst_mod_n %0d cycles after a held word: the first window does not follow the reset values, then CAL_EN 1, DELAY %0d and WINDOW 4 from sample 192",
+                     offset, delay));
+    else note($sformatf("window 1 opened at sample 192 and committed at cycle %0d", commit_cycle[0]));
+  endtask
+
   task automatic run_reset_mod();
     int coef [ELEMENTS];
     int seen;
     bit differs;
     int held_cycle;
-    watchdog_ns = 300000.0;
+    watchdog_ns = 600000.0;
     use_modulator(injected, 4.0, 0.0, 32'h5EED_0004);
     frame_first = 0;
     frame_extra = '{3, 9};
@@ -984,6 +1041,16 @@
     wait_commit(1, 5000);
     check_calibration("first window after rst_mod_n with the clocks held", coef, seen);
     note($sformatf("%0d words in the stream after the held reset", words_this_epoch));
+
+    // A set is in flight for about half of every 17 clk_mod cycles, so resets
+    // 4 cycles apart meet one. The windows of 32 samples keep the resets clear
+    // of a commit in flight.
+    note("rst_mod_n against a settings transfer, hclk stopped after the release");
+    frame_first = 0;
+    write_setting(REG_WINDOW, 5);
+    wait_commit(2, 5000);
+    for (int offset = 0; offset < 20; offset += 4)
+      settings_across_reset_mod(offset, (offset % 8 == 0) ? delay_reset + 3 : delay_reset - 2);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1036,6 +1103,105 @@
     wait (!h_release_request);
   endtask
 
+  // Reads of STATUS as runs of equal values, for the log
+  function automatic string status_runs(logic [31:0] values [$]);
+    string text = "";
+    int length = 0;
+    foreach (values[i]) begin
+      length++;
+      if (i + 1 < values.size() && values[i + 1] == values[i]) continue;
+      text = {text, (text == "") ? "" : ", "};
+      text = {text, (values[i] == 32'd0) ? "0" : $sformatf("DROPS %0d", values[i][15:8])};
+      text = {text, $sformatf(" x%0d", length)};
+      length = 0;
+    end
+    return text;
+  endfunction
+
+  // Overflow the FIFO, write STATUS, and hold hresetn low for 100 hclk cycles
+  // from 'delay' after the end of the write. 'lead' hclk cycles before the
+  // write move it against the snapshot loop. STATUS is read back to back after
+  // the release. The flush stops the drops and no clear is made after it, and
+  // a snapshot in flight at hresetn is never taken, so every read shows 0
+  // (before the first refresh) or the one count kept since the flush. That
+  // count starts at a clear cycle after the write, unless hresetn falls early
+  // enough to lose the clear.
+  localparam int FLIGHT_READS = 28;
+
+  task automatic clear_then_hresetn(real delay, int lead);
+    logic [31:0] status;
+    logic [31:0] values [$];
+    real accept;
+    real write_end;
+    real release_time;
+    real refresh_bound;
+    int tags [$];
+    int old_count;
+    int new_limit;
+    int shown;
+    bit may_be_lost;
+    bit refreshed;
+    string what;
+    string problem;
+    what = $sformatf("hresetn %0.1f ns after a clear, lead %0d", delay, lead);
+    start_overflow(6);
+    read_drops(status, accept);
+    old_count = status[15:8];
+
+    // Drop slots are 8 clk_mod cycles apart. The new count can take those from
+    // the clear cycle to the second clk_mod edge after hresetn, where the
+    // clk_mod side sees it.
+    new_limit = int'($floor(delay / (8.0 * mod_period))) + 1;
+    may_be_lost = delay < 4.0 * mod_period + hclk_period;
+    if (old_count <= new_limit)
+      fail($sformatf("bench: %s: DROPS %0d before the write, not above the %0d a new count can reach", what, old_count,
+                     new_limit));
+
+    wait_hclk(lead);
+    status_write_then_hresetn(delay, 100, write_end);
+    release_time = $realtime;
+    refresh_bound = release_time + 31.0 * hclk_period + 16.0 * mod_period;
+    repeat (FLIGHT_READS) tags.push_back(ahb_post(1'b0, REG_STATUS, 32'd0));
+    ahb_wait(tags[FLIGHT_READS - 1]);
+    if (accept_time[tags[FLIGHT_READS - 1]] < refresh_bound)
+      fail($sformatf("bench: %s: last STATUS read at %0.1f ns, before the refresh bound %0.1f ns", what,
+                     accept_time[tags[FLIGHT_READS - 1]], refresh_bound));
+
+    // Every read against the count kept since the flush
+    shown = -1;
+    refreshed = 1'b0;
+    problem = "";
+    foreach (tags[i]) begin
+      check_shape(tags[i], SHAPE_READ, {what, ", STATUS read after the release"});
+      status = result_rdata[tags[i]];
+      accept = accept_time[tags[i]];
+      values.push_back(status);
+      if (problem != "") continue;
+      if (status == 32'd0) begin
+        if (refreshed) problem = $sformatf("STATUS 0 at %0.1f ns, after the first refresh", accept);
+        else if (accept >= refresh_bound)
+          problem = $sformatf("STATUS still 0 at %0.1f ns, %0.1f ns after the release", accept, accept - release_time);
+        continue;
+      end
+      refreshed = 1'b1;
+      if (status[0] !== 1'b1) problem = $sformatf("STATUS 0x%08h at %0.1f ns, LOCKED expected", status, accept);
+      else if (status[15:8] > new_limit && !(may_be_lost && status[15:8] >= old_count))
+        problem = $sformatf("STATUS 0x%08h at %0.1f ns, DROPS %0d, expected 0 to %0d from a clear cycle after the write (%0d before it)",
+                            status, accept, status[15:8], new_limit, old_count);
+      else if (shown >= 0 && status[15:8] != shown)
+        problem = $sformatf("STATUS 0x%08h at %0.1f ns, DROPS %0d after %0d, expected the one count kept since the flush",
+                            status, accept, status[15:8], shown);
+      shown = status[15:8];
+    end
+    if (problem != "") fail($sformatf("%s: %s; reads after the release: %s", what, problem, status_runs(values)));
+    else note($sformatf("DROPS %0d before the write, reads after the release: %s", old_count, status_runs(values)));
+
+    // Let the stream resume before the next overflow
+    ready_mode = READY_ALWAYS;
+    wait_hclk(40);
+    if (skip_allowed) fail($sformatf("%s: no word arrived after the release", what));
+  endtask
+
   task automatic run_reset_h();
     int coef [ELEMENTS];
     int seen;
@@ -1049,7 +1215,7 @@
     int allowed [$];
     real write_end;
     real release_time;
-    watchdog_ns = 400000.0;
+    watchdog_ns = 600000.0;
     use_modulator(injected, 4.0, 0.0, 32'h5EED_0005);
     frame_first = 0;
     ready_mode = READY_RANDOM;
@@ -1174,6 +1340,15 @@
     if (value != 0) fail($sformatf("DROPS %0d after the read bound of a STATUS write that hresetn met in flight, expected 0", value));
     wait_hclk(20);
     if (skip_allowed) fail("no word arrived after the last hresetn");
+
+    // Snapshot in flight at hresetn. hresetn falls 2 clk_mod cycles after the
+    // write, where the clear may be lost, and then 4 clk_mod cycles plus 1 hclk
+    // cycle after it, where the clear is carried out. Two snapshots take about
+    // 15 hclk cycles, so leads 4 cycles apart place the write at four points of
+    // that loop.
+    note("hresetn right after a clear, with the FIFO overflowing");
+    for (int lead = 2; lead < 15; lead += 4) clear_then_hresetn(2.0 * mod_period + 0.5, lead);
+    for (int lead = 0; lead < 15; lead += 4) clear_then_hresetn(4.0 * mod_period + hclk_period + 0.5, lead);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -168,7 +168,8 @@ module lugworm_dec_tb;
     end
   end
 
-  // A run can move hclk against clk_mod once by stretching one low phase
+  // A run can move hclk against clk_mod, or stop it for a while, by stretching
+  // one low phase
   real hclk_shift = 0.0;
 
   initial begin
