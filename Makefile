@@ -74,7 +74,7 @@ clock-report:
 
 # Checks of the routed design: clock report, pulse test and scan shift on the
 # final netlist
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 FINAL_NETLIST = build/final/lugworm_dec.v
 
 $(FINAL_NETLIST): $(FINAL_ODB)
@@ -97,13 +97,15 @@ bus-timing:
 	sh scripts/bus_timing/run.sh --odb $(FINAL_ODB) \
 		--spef-slow $(VIEWS_DIR)/lugworm_dec_slow.spef --spef-fast $(VIEWS_DIR)/lugworm_dec_fast.spef
 
-# Everything from a clean checkout: the flow to GDS, the hand-off views, the
-# sign-off command and the project's own scripts. A failing step does not
+# Everything from a clean checkout: the flow to GDS, the repair of the routed
+# database (make eco), the hand-off views, the sign-off command and the
+# project's own scripts. A failing step does not
 # stop the others; the target fails at the end if any did.
 SIGNOFF_JOBS ?= 10
 
 signoff:
 	$(MAKE) finish FLOW_THREADS=$(FLOW_THREADS)
+	$(MAKE) eco FLOW_THREADS=$(FLOW_THREADS)
 	$(MAKE) -j2 views
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT)/full.status $(SIGNOFF_OUT)/full.log

@@ -792,8 +792,18 @@ one or two eighths of the band. The delay line's read data registers stand
 at the pins of macros at both ends of the strip, so each macro's register
 has a gate of its own. The use counter's input register is placed towards
 the same macros (on route-4 its flops spread from x = 505 to 3,179 um), so
-it is gated in the same four quarters. ``clock_trunk.tcl`` stops with an error when the
-registers below a gate span more than two eighths. ``clock_trunk.tcl`` finds the gates
+it is gated in the same four quarters.
+
+Global placement spreads a group after its loads, so
+``flow/scripts/gate_groups.tcl`` draws each group into a window after global
+placement and before legalisation. A group whose registers take their data
+from one macro, through buffers at most, goes into that macro's width and a
+60 um strip along its pin edge, so each ``read_q`` stands beside its macro's
+pins (legalisation can shift a few registers about 40 um past the macro's
+end). Any other group goes into a window of two eighths less 40 um, centred
+on the median x of its registers. Only the registers outside the window
+move. ``clock_trunk.tcl`` stops with an error when the registers below a gate
+still span more than two eighths (1,021 um). It finds the gates
 on each controller's clock net, moves each one beside the tap buffer of the
 eighth that holds the centre of its registers (the hclk tap for the hclk
 gate) and feeds it from the same trunk net as that tap buffer. Where a

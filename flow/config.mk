@@ -59,8 +59,9 @@ export IO_PLACER_V = Metal2
 # Power grid
 export PDN_TCL = $(LUGWORM_SCRIPTS)/pdn.tcl
 
-# Placement: chains stitched after global placement, setup repaired after
-# legalisation
+# Placement: gated register groups drawn to their root and chains stitched
+# after global placement (gate_groups.tcl from scan_stitch.tcl), setup
+# repaired after legalisation
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 

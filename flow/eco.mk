@@ -8,6 +8,10 @@ ECO_SCRIPTS = $(FLOW_SCRIPTS)/eco.tcl $(wildcard $(FLOW_SCRIPTS)/eco_*.tcl) \
 	$(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/global_route_layers.tcl
 ECO_FINAL = $(addprefix $(ECO_RESULTS)/6_final.,odb gds v sdc spef)
 
+# The released layout is the ECO's: views, sign-off and the final-layout
+# scripts read it
+FINAL_RESULTS = $(ECO_RESULTS)
+
 # The flow's own make, on variant eco. The later FLOW_VARIANT on the command
 # line overrides the one in ORFS.
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco

@@ -1,7 +1,7 @@
 # Lugworm-DEC hand-off views
 
-VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_ODB ?= $(FINAL_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(FINAL_RESULTS)/6_final.gds
 VIEWS_DIR ?= build/views
 VIEWS_CORNERS ?= slow fast typ
 VIEWS_MODES ?= func shift capture
@@ -49,11 +49,6 @@ views: $(VIEWS_OUTPUTS)
 	done
 	@$(if $(VIEWS_GDS),true,echo "Views: VIEWS_GDS is empty, so no GDS was copied")
 	@echo "Views: $(words $^) files in $(VIEWS_DIR)"
-
-# Stop on a missing database or GDS
-$(VIEWS_ODB) $(VIEWS_GDS):
-	@echo "Views: $@ is missing, so run the flow to its end first" >&2
-	@exit 1
 
 # Copy the layout
 $(VIEWS_NAME).gds: $(VIEWS_GDS)

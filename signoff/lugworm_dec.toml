@@ -3,9 +3,10 @@
 include = "signoff/lugworm_dec.common.toml"
 design = "design.json"
 
-# The flow variant under build/flow; make signoff builds "base"
+# The flow variant under build/flow; make signoff builds "base" and repairs
+# its routed database into "eco"
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/lugworm_dec/$variant/1_2_yosys.v"

@@ -126,14 +126,14 @@ proc gate_centre {gate} {
         utl::error FLW 922 "Clock structure: no register below clock gate [$gate getName]"
     }
 
-    # Refuse a group wider than three eighths of the band: its leaf tree
+    # Refuse a group wider than two eighths of the band: its leaf tree
     # would run along the strip and break the insertion and skew budgets.
-    # The status copies and one delay-line quarter spread over a little more
-    # than two eighths.
+    # gate_groups.tcl draws each group into a narrower window after global
+    # placement.
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    if {$span > 3 * $::lw_tap_pitch} {
+    if {$span > 2 * $::lw_tap_pitch} {
         utl::error FLW 925 [format "Clock structure: registers below clock gate %s span %.0f um, more than %.0f um" \
-            [$gate getName] $span [expr {3 * $::lw_tap_pitch}]]
+            [$gate getName] $span [expr {2 * $::lw_tap_pitch}]]
     }
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
 }

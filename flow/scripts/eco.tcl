@@ -88,11 +88,27 @@ repair_timing_helper
 # write-address nets with a delay cell that then drove two loads 900 um
 # apart, at 1.22 ns of slew after the route. A new delay cell whose loads
 # span more than 500 um (the flow's own delay cells drive up to 460 um within
-# the limits on route-4) gets a buffer after it, which drives the wire.
+# the limits on route-4) gets a buffer after it, which drives the wire. For
+# the same reason a new sg13g2_buf_1 or buf_2 whose net spans more than
+# 500 um becomes a buf_4: on route-6 a buf_1 drove a scan net of 720 um at
+# 1.07 ns of slew after the route.
 set drive_master [[ord::get_db] findMaster sg13g2_buf_4]
 set driven 0
+set upsized 0
 foreach inst [$block getInsts] {
-    if {[dict exists $masters [$inst getName]] || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    if {[dict exists $masters [$inst getName]]} {
+        continue
+    }
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_[12]$} $master_name]} {
+        set box [[[$inst findITerm X] getNet] getTermBBox]
+        if {[$box dx] + [$box dy] > 500 * [$block getDbUnitsPerMicron]} {
+            $inst swapMaster $drive_master
+            incr upsized
+        }
+        continue
+    }
+    if {![string match sg13g2_dlygate* $master_name]} {
         continue
     }
     set net [[$inst findITerm X] getNet]
@@ -126,7 +142,7 @@ foreach inst [$block getInsts] {
     $buffer setPlacementStatus PLACED
     incr driven
 }
-eco_step "repair done, $driven delay cells with loads over 500 um given a buffer"
+eco_step "repair done, $driven delay cells with loads over 500 um given a buffer, $upsized new buffers over 500 um made buf_4"
 
 # Legalise only new and resized cells, so that routed cells keep their wires
 set locked {}

@@ -1,8 +1,9 @@
 # SRAM read-data buffers
 
 # Put one buffer next to each SRAM output pin that drives logic. The pins
-# carry a 64 fF limit of their own, and the registers that take the read data
-# are placed well inside the band, so the long run must start at a buffer.
+# carry a 64 fF limit of their own, and the delay line's read data registers
+# stand in a strip along the macro's whole width, so each run starts at a
+# buffer.
 # The buffers and their short nets are kept from repair, which would
 # otherwise remove them again.
 set block [ord::get_db_block]

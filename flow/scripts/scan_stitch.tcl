@@ -1,5 +1,6 @@
 # Scan chain stitching by placement
 
+source $::env(LUGWORM_SCRIPTS)/gate_groups.tcl
 source $::env(LUGWORM_SCRIPTS)/scan_util.tcl
 
 set db [ord::get_db]
