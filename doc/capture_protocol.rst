@@ -6,12 +6,12 @@ hclk). Shift runs on ``scan_clk``, and capture runs at speed on the
 functional clocks. A clock controller at the root of each domain gives the
 capture pulses, first two clk_mod pulses and then two hclk pulses.
 
-In release 2.0, scan insertion on the placed design of run ``route-5``
-gives 15 clk_mod chains of 535 to 545 flops and one hclk chain of 633
+In release 2.0, scan insertion on the placed design of run ``route-6``
+gives 15 clk_mod chains of 540 or 541 flops and one hclk chain of 633
 flops, 8,736 in all. A load therefore takes 633 ``scan_clk`` periods
 (25.3 us at 25 MHz). The results of the scan shift and the pulse test
 (``scripts/scan_shift``, ``scripts/occ_pulse``) on its final netlist are in
-the run record ``route-5``.
+the run record ``route-6``.
 
 Every clock gate outside the two clock controllers is an ``sg13g2_slgcp_1``
 cell with its ``SCE`` pin on ``scan_en``. While ``scan_en`` is high every

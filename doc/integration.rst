@@ -8,12 +8,16 @@ converters. Everything seen at the ports is specified in Interface.
 
 These notes describe release 2.0. It keeps the function of release 1.2 (a
 STATUS write clears DROPS, and ID reads 0x4C57_0002) and adds clock gating
-(specification, Clock gating). Release 2.0 is a new layout, built by the
-project's flow from synthesis in run ``route-5``, on the same outline, pins,
-pin order and macro places as the earlier releases. ``make views`` writes
-its views into ``build/views``, and they take the place of release 1.2's
-without a change at the SoC level apart from timing and power. The run
-record ``route-5`` gives the sign-off verdict and figures. What stays open
+(specification, Clock gating). Its layout is built by the project's flow
+from synthesis, on the same outline, pins, pin order and macro places as the
+earlier releases, and its routed database is repaired by ``make eco``.
+Release 2.0 went out on run ``route-5``. Run ``route-6`` rebuilt it with the
+reset mend of the settings and status crossings and with each clock gate's
+registers held to their root, and these notes describe that layout.
+``make views`` writes its views into ``build/views``, and they take the
+place of release 1.2's without a change at the SoC level apart from timing
+and power. The run record ``route-6`` gives the sign-off verdict and
+figures. What stays open
 at block level is listed under Known limits.
 
 Release 1.1 is the routed database of run ``route-4``, and release 1.2 was a
@@ -124,7 +128,7 @@ you must share the 2% between the two levels when you budget the SoC's grid.
 
 The clock gating of release 2.0 changes the block's power from that of
 release 1.2. The power on the workload is given in the run record
-``route-5``.
+``route-6``.
 
 
 Clocks and resets
@@ -185,8 +189,8 @@ of the clock at the registers (specification, Timing budget). The flow also
 times the hold of ``mod_sel`` and ``mod_frame`` and the removal of
 ``rst_mod_n`` against the ``clk_mod`` pin and adds the delay this needs, and
 ``scripts/bus_timing`` checks all four (setup, hold, recovery, removal) from
-the pin on the routed design. Its results for release 2.0 are in the run
-record ``route-5``. The Liberty's setup and hold arcs are taken from the
+the pin on the routed design. Its results for the current layout are in the
+run record ``route-6``. The Liberty's setup and hold arcs are taken from the
 ``clk_mod`` pin, so the SoC's timing run checks the window directly at the
 pins, ``rst_mod_n`` included.
 

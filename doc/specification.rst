@@ -808,8 +808,8 @@ on each controller's clock net, moves each one beside the tap buffer of the
 eighth that holds the centre of its registers (the hclk tap for the hclk
 gate) and feeds it from the same trunk net as that tap buffer. Where a
 tap's gates would put more than eight loads on the trunk net (seven gates
-stand at tap 2 on route-5), they share a ``sg13g2_buf_16`` of their own,
-because the fanout limit of 8 binds the clock nets too. The tree
+stood at tap 2 on route-5, six on route-6), they share a ``sg13g2_buf_16``
+of their own, because the fanout limit of 8 binds the clock nets too. The tree
 builder then builds a leaf tree below each gate as below each tap, and
 ``clock_balance.tcl`` pads gates and taps alike to one mean latency. A gate
 takes about 0.2 ns at the slow corner where a tap buffer takes about
@@ -1026,8 +1026,8 @@ the RTL, and ``scripts/occ_pulse``, ``scripts/scan_shift`` and
 ``scripts/clock_report.tcl`` on the routed design. CI runs
 ``scripts/scan_shift`` on the placed netlist and
 ``scripts/check_floorplan.tcl`` on the placed database. All of them passed
-on route-4 (run record ``route-4``). Release 2.0's results are in the run
-record ``route-5``.
+on route-4 (run record ``route-4``). The current layout's results are in the
+run record ``route-6``.
 
 The installed ``signoff`` command, configured in ``signoff/``, is the
 project's sign-off.

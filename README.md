@@ -70,9 +70,10 @@ patched-copy bench. A dry run of commit `9c53399` from a clean clone with an
 empty home then took 24 minutes (1,444 s) beside a detailed route, 13.3 of
 them in global placement ([ci-1](runs/ci-1.rst)).
 
-`make signoff` builds the design from a clean checkout to GDS, writes the
-hand-off views and runs the whole `signoff run --record` beside the project's
-scripts: the clock report, the modulator timing from the clk_mod pin (`make
+`make signoff` builds the design from a clean checkout to GDS, repairs the
+routed database by `make eco` (variant `eco`, whose database the views,
+sign-off and the scripts read), writes the hand-off views and runs the whole
+`signoff run --record` beside the project's scripts: the clock report, the modulator timing from the clk_mod pin (`make
 bus-timing`), the pulse test and scan shift on the final netlist, and the
 four-state run and pulse test on the RTL. It fails unless the verdict is
 SIGNOFF PASS and every script passes. The flow runs on 4 threads unless you
@@ -145,3 +146,19 @@ Weaknesses that stay listed:
   time.
 - The testbench does not catch a drop in the clear cycle of DROPS that is
   left uncounted.
+- The testbench's rule against a word of the old lock on `m_axis` after
+  `rst_mod_n` is stricter than the Resets table (Interface), which allows
+  such words at the first two hclk edges after the assertion. Its
+  `rst_mod_n` cases hold `m_axis_tready` low at the assertion, so they do
+  not meet those edges.
+- The settings check across `rst_mod_n` (`test=reset_mod`) sees a set held
+  from before the reset only with hclk stopped after the release. At the
+  normal clock ratio such a set would be replaced before the first
+  correlation sample, and nothing at the ports would show it.
+- After an `hresetn` right after a clear (`test=reset_h`), the new count is
+  bounded by the drop slots between the clear and the flush, not matched
+  slot by slot, because the words lost to the flush are not counted. COEF
+  is not checked there, since calibration is off in that part of the run.
+- The test cases' description (`tests/cases/README.rst`, locked) still gives
+  the mid-scale output as 0. The design and the model give -1 at 47 taps
+  (Interface, AXI4-Stream output).
