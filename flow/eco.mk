@@ -25,11 +25,23 @@ eco: $(ECO_FINAL) $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_synth.odb
 	@grep -h '^ECO:' $(ECO_LOGS)/5_4_eco.log
 	@echo "ECO: variant eco written to $(ECO_RESULTS)"
 
+# The ECO's inputs by content. The stage stamps refresh the dates of kept
+# databases, so the ECO is redone only when this list of checksums changes.
+ECO_INPUTS = $(ECO_RESULTS)/eco_inputs.sha256
+
+$(ECO_INPUTS): FORCE
+	mkdir -p $(@D)
+	sha256sum $(ECO_BASE_ODB) $(ECO_BASE_SDC) $(ECO_SCRIPTS) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 # Repair the routed database of the base variant. Extraction runs in a
 # session of its own, because it rewrites every net's wire into a form that
 # the router cannot read back (DRT-1010). The result takes the place of the route stage's
 # 5_route.odb, so the old finish results go first.
-$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc &: $(ECO_BASE_ODB) $(ECO_BASE_SDC) $(ECO_SCRIPTS)
+$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc &: $(ECO_INPUTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_LOGS)/5_* $(ECO_LOGS)/6_*
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
