@@ -99,19 +99,20 @@ bus-timing:
 
 # Everything from a clean checkout: the flow to GDS, the repair of the routed
 # database (make eco), the hand-off views, the sign-off command and the
-# project's own scripts. A failing step does not
-# stop the others; the target fails at the end if any did.
+# project's own scripts. The sign-off run does not read the views, so they
+# are written beside it. A failing step does not stop the others; the target
+# fails at the end if any did.
 SIGNOFF_JOBS ?= 10
 
 signoff:
 	$(MAKE) finish FLOW_THREADS=$(FLOW_THREADS)
 	$(MAKE) eco FLOW_THREADS=$(FLOW_THREADS)
-	$(MAKE) -j2 views
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT)/full.status $(SIGNOFF_OUT)/full.log
 	{ signoff run $(CONFIG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full; \
 		echo $$? > $(SIGNOFF_OUT)/full.status; } 2>&1 | tee $(SIGNOFF_OUT)/full.log | sed -u 's/^/[signoff] /' & \
 	failed=""; \
+	$(MAKE) -j2 views || failed="$$failed views"; \
 	for check in clock-final bus-timing occ-final scan-final four-state occ-test; do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \

@@ -65,7 +65,7 @@ place-image: place
 
 # Picture of the routed design
 final-image:
-	QT_QPA_PLATFORM=offscreen LUGWORM_IMAGE_GDS=$(FLOW_RESULTS)/6_final.gds \
+	QT_QPA_PLATFORM=offscreen LUGWORM_IMAGE_GDS=$(FINAL_RESULTS)/6_final.gds \
 		LUGWORM_IMAGE_PNG=$(CURDIR)/runs/routed.png klayout -zz -r $(FLOW_SCRIPTS)/final_image.py
 
 cts: place
