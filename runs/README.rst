@@ -215,6 +215,14 @@ that the stage reached does not give.
      - 0 (global route)
      - 0 (router and sign-off main decks); extra decks left out
      - 1,092,124
+   * - `route-6 <route-6.rst>`_
+     - reset mend of the crossings and gate groups at their root, from synthesis, then ``make eco``; SIGNOFF PASS (29 checks), every script passed
+     - +0.051
+     - 0
+     - +0.096 (sign-off, fast corner)
+     - 0 (global route)
+     - 0 (router and sign-off main decks); extra decks left out
+     - 1,094,550
    * - `stamps-1 <stamps-1.rst>`_
      - stages redone by content, on copies of route-2's databases
      - \-
@@ -230,7 +238,7 @@ north edge, and the TopMetal1 supply straps across the strip.
 
 .. image:: placed.png
 
-The second picture shows ``route-5``, release 2.0, from its GDS (``make final-image``): Metal2 to Metal5
+The second picture shows ``route-6`` from the ECO's GDS (``make final-image``): Metal2 to Metal5
 and the TopMetal1 straps. Metal5, the horizontal layer, also crosses the macros.
 
 .. image:: routed.png

@@ -122,3 +122,87 @@ because the repair times the nets that it creates without wires::
 
 ``eco.tcl`` now makes a new ``buf_1`` or ``buf_2`` whose net spans more than
 500 um an ``sg13g2_buf_4``, as it already gave a long delay cell a buffer.
+
+With that rule the ECO (commit ``c02b1a9``, 34 minutes on 8 threads) made
+four new buffers ``buf_4`` and ended clean::
+
+    ECO:    1 min: repair done, 0 delay cells with loads over 500 um given a buffer, 4 new buffers over 500 um made buf_4
+    ECO:   12 min: antenna round 1: 11 diodes on 9 nets, 6 other nets over them routed again
+    ECO:   22 min: round 1: nets left without wire on 48 nets, routing them again
+    ECO:   33 min: detailed route ends with no violations
+    ECO:   34 min: after: slow: 0 slew, 0 capacitance, 2 fanout violators, setup +0.051 ns, hold +0.123 ns
+    ECO:   34 min: after: fast: 0 slew, 0 capacitance, 2 fanout violators, setup +2.919 ns, hold +0.070 ns
+
+The two fanout violators of the ECO's own report are trunk nets that carry
+antenna diodes (``lw_cm_repeater_2`` and ``_6``). Sign-off counts a diode as
+capacitance and not as fanout, and passes them. The ECO's repair times both
+corners in one session, so it added hold buffers for misses (-0.070 ns at
+the fast corner) that sign-off, one corner at a time, did not show on the
+base database (+0.039 ns).
+
+A first ``make signoff`` after ``make eco`` ran the ECO again, because the
+stage stamps refresh the dates of kept databases and the ECO's rule went by
+date. Its results were deleted before it was stopped. The ECO is now redone
+only when a checksum of its inputs changes (commit ``c02b1a9``), and ``make
+signoff`` then kept it.
+
+The whole run
+-------------
+
+``make signoff FLOW_THREADS=8 SIGNOFF_JOBS=10`` at commit ``5d06c89``, in
+the main work area with every flow stage and the ECO kept, ran the whole
+``signoff run --record`` with the views and the project's scripts beside it
+(28 minutes) and ended::
+
+    PASS  electrical   28 of 28 items passed, 387 s
+    PASS  slack        63 of 63 items passed, 399 s
+    PASS  mutants      2 of 2 items passed, 1103 s
+          note: survivor 15 (all): rtl/cfg_sync.v:105: u_cfg_sync.ack stuck at 0 in 'request_m != ack', in the logic of u_cfg_sync.take
+          note: survivor 22 (all): rtl/coef_bcast.v:47: u_bcast.g_tree[7].bus is never reset
+    PASS  drc          3 of 3 items passed, 1535 s
+    SIGNOFF PASS lugworm_dec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff: every step passed
+
+``runs/signoff.csv`` comes from this run. Worst slack (ns) by mode and
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Hold slow
+     - Setup fast
+     - Hold fast
+   * - func
+     - +0.051
+     - +0.311
+     - +2.780
+     - +0.096
+   * - shift
+     - +6.135
+     - +0.311
+     - +6.809
+     - +0.096
+   * - capture
+     - +0.051
+     - +0.311
+     - +2.770
+     - +0.096
+
+The worst setup path is bank 3's read data, from ``B_DOUT[10]`` to
+``read_q[10]`` at the macro's pins. Power is 70.85 mW (clock network 17.9,
+flops 25.8, macros 16.3, other logic 10.9), IR drop 0.091%, 3.06 m of wire,
+cell area 1,094,550 um2 (62.0% of the core with the macros), mutants 28 of
+30 (control 20 of 20), coverage 99.76% of lines and 99.23% of branches.
+The clock report on the ECO's database gave 1.841 ns from the controller to
+the farthest register (plan 2.0), clk_mod insertion 2.11 to 2.43 ns in
+capture at the slow corner and skew 0.32 ns. Bus timing, the pulse test and
+the scan shift on the final netlist, and the four-state run (15,594 checks)
+and the pulse test on the RTL passed.
+
+The new survivor, ``u_cfg_sync.ack`` stuck at 0 in ``take``, takes a set
+only when the request toggles to 1. No testbench run checks the settings
+bound at every phase of the handshake, so it stands in ``tb/pending`` as
+``mutant-cfg-ack``. Not run on this layout: the kit's extra DRC decks, a
+release run, and a clean-clone rebuild.

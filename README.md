@@ -13,46 +13,48 @@ one flat level, `lugworm_dec`, a 6:1 strip with seven SRAM macros along its
 long edges.
 
 Release 2.0 carries release 1.2's DROPS clear and ID 0x4C57_0002 in the RTL
-and adds clock gating to recover power
-(specification, Clock gating). Its layout, `route-5`, was built by the
-committed flow from synthesis. The whole `signoff run --record` that `make
-signoff` ran in a clean clone of commit `49455f6` ended SIGNOFF PASS with 29
-checks passed in func, shift and capture at the slow and fast corners, and
-power is 70.9 mW on the workload against 119.0 mW in release 1.2. Every
-project script passed on that layout but one figure of the clock report
-(`clock-leg` below), so release 2.0 is not yet signed off as a whole.
-Figures below are from that run and the scripts beside it, at commit `49455f6` on the layout of commit `6654d60`'s flow ([route-5](runs/route-5.rst)); the release run of `c9f43b7` gave the same figures ([release-4](runs/release-4.rst)).
+and adds clock gating to recover power (specification, Clock gating). It
+went out on layout `route-5`. The current layout, `route-6`, rebuilds it from
+synthesis with two repairs: the settings and status crossings no longer
+take a set or snapshot from before a reset, and each clock gate's registers
+are held within two eighths of the strip. `make signoff FLOW_THREADS=8` at
+commit `5d06c89`, in the main work area with the flow stages and the ECO
+kept, ended SIGNOFF PASS with 29 checks passed in func, shift and capture at
+the slow and fast corners, and every project script passed. Power is
+70.85 mW on the workload against 119.0 mW in release 1.2. Figures below are
+from that run ([route-6](runs/route-6.rst)) unless the Run column says
+otherwise.
 
 ![Routed layout](runs/routed.png)
 
 ## Targets
 
-| Target | Limit | Release 2.0 (`route-5`) | Run |
+| Target | Limit | `route-6` | Run |
 |---|---|---|---|
-| clk_mod, functional and capture | 7.5 ns (133.33 MHz) | met: setup +0.153 ns at the slow corner | whole sign-off run (`make signoff`, `49455f6`) |
-| hclk, functional and capture | 10 ns (100 MHz) | met (sign-off slack 63 of 63) | whole sign-off run (`make signoff`, `49455f6`) |
-| scan_clk, shift | 40 ns (25 MHz) | met: setup +6.139 ns at the slow corner | whole sign-off run (`make signoff`, `49455f6`) |
-| Hold, slow and fast corners | 0.05 ns uncertainty | met: +0.245 ns (func, slow), +0.031 ns (shift, fast) | whole sign-off run (`make signoff`, `49455f6`) |
-| Electrical limits | Liberty and SDC slew, capacitance, fanout 8 | met at every corner in every mode (28 of 28) | whole sign-off run (`make signoff`, `49455f6`) |
-| Insertion, skew | 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk), skew 0.6 ns, clk_mod port-to-controller leg 0.65 ns | slow corner: clk_mod 2.21 to 2.65 ns (capture), skew 0.44; hclk 2.44 to 2.54 ns, skew 0.10; scan_clk 2.58 to 3.02 ns; leg 0.616 ns; the plan's 2.0 ns from controller to farthest register missed by 0.036 ns (`clock-leg`) | `scripts/clock_report.tcl` in that `make signoff` |
+| clk_mod, functional and capture | 7.5 ns (133.33 MHz) | met: setup +0.051 ns at the slow corner | whole sign-off run (`make signoff`, `5d06c89`) |
+| hclk, functional and capture | 10 ns (100 MHz) | met (sign-off slack 63 of 63) | whole sign-off run (`make signoff`, `5d06c89`) |
+| scan_clk, shift | 40 ns (25 MHz) | met: setup +6.135 ns at the slow corner | whole sign-off run (`make signoff`, `5d06c89`) |
+| Hold, slow and fast corners | 0.05 ns uncertainty | met: +0.311 ns (func, slow), +0.096 ns (func, fast) | whole sign-off run (`make signoff`, `5d06c89`) |
+| Electrical limits | Liberty and SDC slew, capacitance, fanout 8 | met at every corner in every mode (28 of 28), after `make eco` | whole sign-off run (`make signoff`, `5d06c89`) |
+| Insertion, skew | 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk), skew 0.6 ns, clk_mod port-to-controller leg 0.65 ns | slow corner: clk_mod 2.11 to 2.43 ns (capture), skew 0.32; hclk 2.13 to 2.49 ns, skew 0.36; scan_clk 2.46 to 2.82 ns; leg 0.586 ns; controller to farthest register 1.841 ns (plan 2.0) | `scripts/clock_report.tcl` in that `make signoff` |
 | Modulator bus and `rst_mod_n` from the clk_mod pin | 0.4 to 3.0 ns after the edge at the pin | met in func and capture at both corners (`scripts/bus_timing`) | `scripts/bus_timing` in that `make signoff` |
-| Throughput | at least 500 samples per 1000 cycles | 500 | whole sign-off run (`make signoff`, `49455f6`) |
-| Latency, pins to FIFO write | at most 72 clk_mod cycles | 48 (57 to m_axis) | whole sign-off run (`make signoff`, `49455f6`) |
-| Size | about 32,000 cells planned, corrected to 51,948 at 47 taps | 52,990 cells at synthesis, 50,698 logic cells | sign-off size |
-| Outline | die area at most 2,815,200 um2, fixed in the flow settings | die 4,092.00 x 687.96 um (2,815,132 um2), unchanged | whole sign-off run (`make signoff`, `49455f6`) |
-| Utilization | 52% at the start | 51.7% placed by the synthesised cells and macros, 61.9% routed | placement: `make place-check` (`check_floorplan`) at `4752cc1`; routed: sign-off |
-| Routing layers, supply | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | nothing above Metal5 (2.91 m of wire); routing, antenna and grid checks pass | whole sign-off run (`make signoff`, `49455f6`) |
-| Static IR drop | 2% per rail | 0.085% at 70.9 mW | whole sign-off run (`make signoff`, `49455f6`) |
-| Power | at most 95 mW on the workload at the typical corner (release 1.2: 119.0 mW in the sixth ECO run, [power-1](runs/power-1.rst)) | 70.9 mW (clock 18.3, flops 25.8, macros 16.3), 40% below release 1.2 | whole sign-off run (`make signoff`, `49455f6`) |
-| DRC, LVS | none | DRC clean (main, back-end and well decks; extra decks left out), LVS clean | whole sign-off run (`make signoff`, `49455f6`) |
-| Equivalence, crossings, structure | proved, listed | equiv and rtl pass; crossings 14 of 14; structure 7 of 7 | whole sign-off run (`make signoff`, `49455f6`) |
-| Gate-level bench | every run on both netlists | 20 of 20 | whole sign-off run (`make signoff`, `49455f6`) |
+| Throughput | at least 500 samples per 1000 cycles | 500 | whole sign-off run (`make signoff`, `5d06c89`) |
+| Latency, pins to FIFO write | at most 72 clk_mod cycles | 48 (57 to m_axis) | whole sign-off run (`make signoff`, `5d06c89`) |
+| Size | about 32,000 cells planned, corrected to 51,948 at 47 taps | 52,991 cells at synthesis | sign-off size (`make signoff`, `5d06c89`) |
+| Outline | die area at most 2,815,200 um2, fixed in the flow settings | die 4,092.00 x 687.96 um (2,815,132 um2), unchanged | whole sign-off run (`make signoff`, `5d06c89`) |
+| Utilization | 52% at the start | 51.7% placed by the synthesised cells and macros, 62.0% routed | placement: `make place-check` (`check_floorplan`) at `4752cc1`; routed: sign-off cell area (`make signoff`, `5d06c89`) |
+| Routing layers, supply | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | nothing above Metal5 (3.06 m of wire); routing, antenna and grid checks pass | whole sign-off run (`make signoff`, `5d06c89`) |
+| Static IR drop | 2% per rail | 0.091% at 70.85 mW | whole sign-off run (`make signoff`, `5d06c89`) |
+| Power | at most 95 mW on the workload at the typical corner (release 1.2: 119.0 mW in the sixth ECO run, [power-1](runs/power-1.rst)) | 70.85 mW (clock 17.9, flops 25.8, macros 16.3), 40% below release 1.2 | whole sign-off run (`make signoff`, `5d06c89`) |
+| DRC, LVS | none | DRC clean (main, back-end and well decks; extra decks left out), LVS clean | whole sign-off run (`make signoff`, `5d06c89`) |
+| Equivalence, crossings, structure | proved, listed | equiv and rtl pass; crossings 14 of 14; structure 7 of 7 | whole sign-off run (`make signoff`, `5d06c89`) |
+| Gate-level bench | every run on both netlists | 20 of 20 | whole sign-off run (`make signoff`, `5d06c89`) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | `make views` in the same `make signoff` | `make views` in that `make signoff` |
 | Clock controllers | two pulses per capture, none in shift | 20 captures, two pulses in each domain, each with its functional clock, none in shift, on the RTL and the final netlist | `scripts/occ_pulse` in that `make signoff` |
-| Scan | 16 chains, each in one domain | 16 chains (15 of 535 to 545 flops, one of 633) shift through on the final netlist | `scripts/scan_shift` in that `make signoff` |
+| Scan | 16 chains, each in one domain | 16 chains (15 of 540 or 541 flops, one of 633) shift through on the final netlist | `scripts/scan_shift` in that `make signoff` |
 | No unknown control output after reset | four-state simulation | 15,594 checks, no X or Z | `scripts/four_state` in that `make signoff` |
-| Bench mutants | 85% of 30, 70% of 20 in control | 29 of 30; control 20 of 20 | whole sign-off run (`make signoff`, `49455f6`) |
-| Coverage | 90% of lines and branches | lines 99.76%, branches 99.22% | whole sign-off run (`make signoff`, `49455f6`) |
+| Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30; control 20 of 20 | whole sign-off run (`make signoff`, `5d06c89`) |
+| Coverage | 90% of lines and branches | lines 99.76%, branches 99.23% | whole sign-off run (`make signoff`, `5d06c89`) |
 
 ## Using it
 
@@ -103,6 +105,7 @@ The earlier releases' figures, builds, rebuilds and ECO runs are in
 | 1.1 | `7937472` | `route-4` | SIGNOFF PASS | [release-2](runs/release-2.rst) |
 | 1.2 | `4ca3aea` | DROPS clear as an ECO on `route-4`, sixth ECO run | SIGNOFF PASS | [release-3](runs/release-3.rst) |
 | 2.0 | `c9f43b7` | `route-5`, clock gating | SIGNOFF PASS (release run, 30 passed); clock report leg open | [release-4](runs/release-4.rst), [route-5](runs/route-5.rst) |
+| not released | `5d06c89` | `route-6`, reset mend of the crossings, gate groups at their root, `make eco` | SIGNOFF PASS (`make signoff`, 29 passed, every script passed); no release run | [route-6](runs/route-6.rst) |
 
 `make release-build RELEASE=1.1` (or `1.2`) exports the release commit with
 `git archive` into `build/release-1.1`, links the copy's `build/` to
@@ -113,27 +116,27 @@ signoff-eco`, which applies the ECO to that `route-4` and runs release 1.2's
 sign-off and scripts on it. The work area is kept between runs (remove
 `build/release-1.2-build` to start from nothing). The copy's `lock` check
 finds no locked files and reports N/A, as `signoff run --only lock` on an
-export of `4ca3aea` showed, and the locked testbench is that of commit
-`e38a71f`, not that of either release commit. The target has not been run,
+export of `4ca3aea` showed. The testbench sources are no longer locked, and
+each copy runs its own. The target has not been run,
 but its recipe was checked with `make -n` and its export step was run alone.
 
 ## Open items
 
-The pending list, now in `tb/pending`, holds three rows.
-
-- `clock-leg`. On `route-5` the clk_mod leg from the controller output to
-  the farthest register is 2.036 ns at the slow corner against the plan's
-  2.0 ns, at a delay-line read data register under the gate of a group
-  that spans 1,140 um. Insertion (2.651 ns) and skew (0.439 ns) stay within
-  the specification's limits.
+The pending list, `tb/pending`, holds three rows.
 
 - `drc-extra-decks`. The kit's extra decks extra0 and extra4 did not end on
   `route-1` (more than 2 hours) or `route-2` (4 hours). On `route-4`'s GDS
   extra0 ended clean after 4 h 53 min and extra4 had not ended after 5 h 57
   min ([drc-1](runs/drc-1.rst)), so the whole run sets `[decks] extra_rules =
-  false`. The extra decks were not run on release 2.0's GDS.
-- `ci-time`. CI aims at 20 minutes and last measured 24 beside a detailed
-  route (see above). No idle run was made for release 2.0.
+  false`. The extra decks were not run on `route-5`'s or `route-6`'s GDS.
+- `ci-time`. CI aims at 20 minutes. The CI run of the last landing took
+  1,280 s (21.3 minutes).
+- `mutant-cfg-ack`. Sign-off's mutant run on `route-6`'s RTL left the
+  mutant `u_cfg_sync.ack` stuck at 0 in `take` uncaught (28 of 30 caught,
+  above the bar of 85%). It takes a set only when the request toggles to 1,
+  so a setting can arrive one handshake later than the Crossings bound. No
+  testbench run yet checks that bound at every phase of the handshake, and
+  that test is the next work.
 
 Weaknesses that stay listed:
 
