@@ -223,6 +223,22 @@ that the stage reached does not give.
      - 0 (global route)
      - 0 (router and sign-off main decks); extra decks left out
      - 1,094,550
+   * - `cycles-1 <cycles-1.rst>`_
+     - RTL simulation of the cycles in which a correlation sample takes its settings, and of the commit cycle
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `reset-1 <reset-1.rst>`_
+     - new reset cases of the testbench on the old and the mended crossings
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - `stamps-1 <stamps-1.rst>`_
      - stages redone by content, on copies of route-2's databases
      - \-

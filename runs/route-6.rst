@@ -204,5 +204,7 @@ and the pulse test on the RTL passed.
 The new survivor, ``u_cfg_sync.ack`` stuck at 0 in ``take``, takes a set
 only when the request toggles to 1. No testbench run checks the settings
 bound at every phase of the handshake, so it stands in ``tb/pending`` as
-``mutant-cfg-ack``. Not run on this layout: the kit's extra DRC decks, a
+``mutant-cfg-ack``. The bench runs that chose the new reset cases are in
+run record ``reset-1``, and the cycles behind the interface figures in
+``cycles-1``. Not run on this layout: the kit's extra DRC decks, a
 release run, and a clean-clone rebuild.

@@ -36,8 +36,8 @@ otherwise.
 | scan_clk, shift | 40 ns (25 MHz) | met: setup +6.135 ns at the slow corner | whole sign-off run (`make signoff`, `5d06c89`) |
 | Hold, slow and fast corners | 0.05 ns uncertainty | met: +0.311 ns (func, slow), +0.096 ns (func, fast) | whole sign-off run (`make signoff`, `5d06c89`) |
 | Electrical limits | Liberty and SDC slew, capacitance, fanout 8 | met at every corner in every mode (28 of 28), after `make eco` | whole sign-off run (`make signoff`, `5d06c89`) |
-| Insertion, skew | 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk), skew 0.6 ns, clk_mod port-to-controller leg 0.65 ns | slow corner: clk_mod 2.11 to 2.43 ns (capture), skew 0.32; hclk 2.13 to 2.49 ns, skew 0.36; scan_clk 2.46 to 2.82 ns; leg 0.586 ns; controller to farthest register 1.841 ns (plan 2.0) | `scripts/clock_report.tcl` in that `make signoff` |
-| Modulator bus and `rst_mod_n` from the clk_mod pin | 0.4 to 3.0 ns after the edge at the pin | met in func and capture at both corners (`scripts/bus_timing`) | `scripts/bus_timing` in that `make signoff` |
+| Insertion, skew | 2.7 ns (clk_mod, hclk), 3.5 ns (scan_clk), skew 0.6 ns, clk_mod port-to-controller leg 0.65 ns | slow corner: clk_mod 2.11 to 2.43 ns (capture), skew 0.32; hclk 2.13 to 2.49 ns, skew 0.36; scan_clk 2.46 to 2.82 ns; leg 0.586 ns; controller to farthest register 1.841 ns (plan 2.0) | `scripts/clock_report.tcl` in `make signoff` at `5d06c89` |
+| Modulator bus and `rst_mod_n` from the clk_mod pin | 0.4 to 3.0 ns after the edge at the pin | met in func and capture at both corners (`scripts/bus_timing`) | `scripts/bus_timing` in `make signoff` at `5d06c89` |
 | Throughput | at least 500 samples per 1000 cycles | 500 | whole sign-off run (`make signoff`, `5d06c89`) |
 | Latency, pins to FIFO write | at most 72 clk_mod cycles | 48 (57 to m_axis) | whole sign-off run (`make signoff`, `5d06c89`) |
 | Size | about 32,000 cells planned, corrected to 51,948 at 47 taps | 52,991 cells at synthesis | sign-off size (`make signoff`, `5d06c89`) |
@@ -49,10 +49,10 @@ otherwise.
 | DRC, LVS | none | DRC clean (main, back-end and well decks; extra decks left out), LVS clean | whole sign-off run (`make signoff`, `5d06c89`) |
 | Equivalence, crossings, structure | proved, listed | equiv and rtl pass; crossings 14 of 14; structure 7 of 7 | whole sign-off run (`make signoff`, `5d06c89`) |
 | Gate-level bench | every run on both netlists | 20 of 20 | whole sign-off run (`make signoff`, `5d06c89`) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | `make views` in the same `make signoff` | `make views` in that `make signoff` |
-| Clock controllers | two pulses per capture, none in shift | 20 captures, two pulses in each domain, each with its functional clock, none in shift, on the RTL and the final netlist | `scripts/occ_pulse` in that `make signoff` |
-| Scan | 16 chains, each in one domain | 16 chains (15 of 540 or 541 flops, one of 633) shift through on the final netlist | `scripts/scan_shift` in that `make signoff` |
-| No unknown control output after reset | four-state simulation | 15,594 checks, no X or Z | `scripts/four_state` in that `make signoff` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | 13 files from `make views` in `make signoff` at `5d06c89` | `make views` in `make signoff` at `5d06c89` |
+| Clock controllers | two pulses per capture, none in shift | 20 captures, two pulses in each domain, each with its functional clock, none in shift, on the RTL and the final netlist | `scripts/occ_pulse` in `make signoff` at `5d06c89` |
+| Scan | 16 chains, each in one domain | 16 chains (15 of 540 or 541 flops, one of 633) shift through on the final netlist | `scripts/scan_shift` in `make signoff` at `5d06c89` |
+| No unknown control output after reset | four-state simulation | 15,594 checks, no X or Z | `scripts/four_state` in `make signoff` at `5d06c89` |
 | Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30; control 20 of 20 | whole sign-off run (`make signoff`, `5d06c89`) |
 | Coverage | 90% of lines and branches | lines 99.76%, branches 99.23% | whole sign-off run (`make signoff`, `5d06c89`) |
 
@@ -122,7 +122,7 @@ but its recipe was checked with `make -n` and its export step was run alone.
 
 ## Open items
 
-The pending list, `tb/pending`, holds three rows.
+The pending list, `tb/pending`, holds four rows.
 
 - `drc-extra-decks`. The kit's extra decks extra0 and extra4 did not end on
   `route-1` (more than 2 hours) or `route-2` (4 hours). On `route-4`'s GDS
@@ -137,11 +137,15 @@ The pending list, `tb/pending`, holds three rows.
   so a setting can arrive one handshake later than the Crossings bound. No
   testbench run yet checks that bound at every phase of the handshake, and
   that test is the next work.
+- `cases-readme-midscale`. The locked description of the test cases gives
+  the impulse case's mid-scale output as 0. The design and the model give
+  -1 at 47 taps (Interface, AXI4-Stream output).
 
 Weaknesses that stay listed:
 
 - One mutant survives in release 2.0's draw (29 of 30 caught, control 20 of
-  20): `u_bcast.g_tree[7].bus` without its reset. That register takes the
+  20) and again in `route-6`'s run (`make signoff` at `5d06c89`, survivor
+  22): `u_bcast.g_tree[7].bus` without its reset. That register takes the
   value of a reset register in every clk_mod cycle. Before its first edge
   it can only load tree 7's shadow copies, and the next broadcast loads
   every shadow again before any commit, so no port can show the mutant and
@@ -162,6 +166,3 @@ Weaknesses that stay listed:
   bounded by the drop slots between the clear and the flush, not matched
   slot by slot, because the words lost to the flush are not counted. COEF
   is not checked there, since calibration is off in that part of the run.
-- The test cases' description (`tests/cases/README.rst`, locked) still gives
-  the mid-scale output as 0. The design and the model give -1 at 47 taps
-  (Interface, AXI4-Stream output).
