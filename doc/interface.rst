@@ -504,7 +504,8 @@ and the two can be released in either order.
    * - FIFO
      - emptied, words written until the flush ends are lost and not counted.
        The clk_mod side sees the assertion at its second clk_mod edge. A
-       word due before that is still written, or dropped and counted.
+       word due at that edge or before it is still written, or dropped and
+       counted.
      - emptied from the second hclk edge after the assertion, and words
        not presented by then are lost. Words presented at the first two
        edges can still be of the old lock.

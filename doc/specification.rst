@@ -266,10 +266,10 @@ exactly the edge that writes it. That count is printed as
 ``FIGURE latency_cycles`` (48 at 47 taps, against 49 in the table above).
 The free-running delay to ``m_axis_tdata`` is printed as
 ``FIGURE latency_to_m_axis_cycles`` (57 at 47 taps). It also contains the
-FIFO crossing and the output stage, about 9.5 clk_mod cycles at clk_mod
-7.5 ns and hclk 10 ns. At 79 taps the centre word is written 64 cycles
-after the capturing edge and presented on ``m_axis_tdata`` about 74 cycles
-after it (73.4 to 74.5 over the phase of hclk). The 72-cycle limit applies
+FIFO crossing and the output stage, 8.0 to 9.3 clk_mod cycles over the
+phase of hclk at clk_mod 7.5 ns and hclk 10 ns. At 79 taps the centre word
+is written 64 cycles after the capturing edge and presented on
+``m_axis_tdata`` 72.0 to 73.3 cycles after it. The 72-cycle limit applies
 to the FIFO write, which both lengths meet.
 
 

@@ -122,7 +122,7 @@ but its recipe was checked with `make -n` and its export step was run alone.
 
 ## Open items
 
-The pending list, `tb/pending`, holds four rows.
+The pending list, `tb/pending`, holds three rows.
 
 - `drc-extra-decks`. The kit's extra decks extra0 and extra4 did not end on
   `route-1` (more than 2 hours) or `route-2` (4 hours). On `route-4`'s GDS
@@ -137,9 +137,6 @@ The pending list, `tb/pending`, holds four rows.
   so a setting can arrive one handshake later than the Crossings bound. No
   testbench run yet checks that bound at every phase of the handshake, and
   that test is the next work.
-- `cases-readme-midscale`. The locked description of the test cases gives
-  the impulse case's mid-scale output as 0. The design and the model give
-  -1 at 47 taps (Interface, AXI4-Stream output).
 
 Weaknesses that stay listed:
 
