@@ -231,6 +231,14 @@ that the stage reached does not give.
      - \-
      - \-
      - \-
+   * - `mutant-1 <mutant-1.rst>`_
+     - RTL simulation of the settings crossing beside its surviving mutant
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - `reset-1 <reset-1.rst>`_
      - new reset cases of the testbench on the old and the mended crossings
      - \-

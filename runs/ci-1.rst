@@ -66,3 +66,9 @@ minutes (scan stitching included), synthesis 3.2 and the floorplan 1.5.
 The function group ended well before the flow group. CI still misses the
 20-minute aim, and no run has been made on an idle machine since; the
 timing-driven placement's own iterations are now most of the flow group.
+
+The CI runs of the landings themselves, on the CI's own machine, took
+1,280 s for commit ``899af49`` and 1,048 s for commit ``b229c1d``, the
+first landing within the 20-minute aim. With one run under the aim and
+the one before it 80 s over, the README lists CI time as close to its aim
+rather than as an open item.

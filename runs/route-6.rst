@@ -201,10 +201,12 @@ capture at the slow corner and skew 0.32 ns. Bus timing, the pulse test and
 the scan shift on the final netlist, and the four-state run (15,594 checks)
 and the pulse test on the RTL passed.
 
-The new survivor, ``u_cfg_sync.ack`` stuck at 0 in ``take``, takes a set
-only when the request toggles to 1. No testbench run checks the settings
-bound at every phase of the handshake, so it stands in ``tb/pending`` as
-``mutant-cfg-ack``. The bench runs that chose the new reset cases are in
-run record ``reset-1``, and the cycles behind the interface figures in
-``cycles-1``. Not run on this layout: the kit's extra DRC decks, a
+The new survivor, ``u_cfg_sync.ack`` stuck at 0 in ``take``, loads the
+held settings in every clk_mod cycle in which the synchronised request is
+1, so a set sent with the request falling arrives 3 clk_mod cycles sooner
+than in the design and none arrives later (run record ``mutant-1``). The
+Crossings bound is an upper bound, so no testbench can catch it, and the
+README lists it with survivor 22. The bench runs that chose the new reset
+cases are in run record ``reset-1``, and the cycles behind the interface
+figures in ``cycles-1``. Not run on this layout: the kit's extra DRC decks, a
 release run, and a clean-clone rebuild.

@@ -122,32 +122,38 @@ but its recipe was checked with `make -n` and its export step was run alone.
 
 ## Open items
 
-The pending list, `tb/pending`, holds three rows.
+The pending list, `tb/pending`, holds one row.
 
 - `drc-extra-decks`. The kit's extra decks extra0 and extra4 did not end on
   `route-1` (more than 2 hours) or `route-2` (4 hours). On `route-4`'s GDS
   extra0 ended clean after 4 h 53 min and extra4 had not ended after 5 h 57
   min ([drc-1](runs/drc-1.rst)), so the whole run sets `[decks] extra_rules =
   false`. The extra decks were not run on `route-5`'s or `route-6`'s GDS.
-- `ci-time`. CI aims at 20 minutes. The CI run of the last landing took
-  1,280 s (21.3 minutes).
-- `mutant-cfg-ack`. Sign-off's mutant run on `route-6`'s RTL left the
-  mutant `u_cfg_sync.ack` stuck at 0 in `take` uncaught (28 of 30 caught,
-  above the bar of 85%). It takes a set only when the request toggles to 1,
-  so a setting can arrive one handshake later than the Crossings bound. No
-  testbench run yet checks that bound at every phase of the handshake, and
-  that test is the next work.
 
 Weaknesses that stay listed:
 
-- One mutant survives in release 2.0's draw (29 of 30 caught, control 20 of
-  20) and again in `route-6`'s run (`make signoff` at `5d06c89`, survivor
-  22): `u_bcast.g_tree[7].bus` without its reset. That register takes the
-  value of a reset register in every clk_mod cycle. Before its first edge
-  it can only load tree 7's shadow copies, and the next broadcast loads
-  every shadow again before any commit, so no port can show the mutant and
-  no testbench can catch it. Sign-off's proof did not settle it within its
-  time.
+- Two mutants survive in `route-6`'s run (`make signoff` at `5d06c89`, 28
+  of 30 caught, control 20 of 20), and no testbench can catch either.
+  - Survivor 22, `u_bcast.g_tree[7].bus` without its reset, also survives
+    in release 2.0's draw (29 of 30). That register takes the value of a
+    reset register in every clk_mod cycle. Before its first edge it can
+    only load tree 7's shadow copies, and the next broadcast loads every
+    shadow again before any commit, so no port can show the mutant.
+    Sign-off's proof did not settle it within its time.
+  - Survivor 15, `u_cfg_sync.ack` stuck at 0 in `take`. The clk_mod side
+    then loads the held settings in every cycle in which the synchronised
+    request is 1. A set sent with the request rising is taken in the same
+    cycle as in the design. A set sent with the request falling is loaded
+    while the old request is still in the synchroniser, 3 clk_mod cycles
+    sooner than in the design, and never later
+    ([mutant-1](runs/mutant-1.rst)). The Crossings bound (Interface) is an
+    upper bound, so no check at the ports can tell the mutant from the
+    design. In silicon those early loads would sample the held settings
+    within a clk_mod cycle of their change, which RTL simulation does not
+    model.
+- CI time is close to its aim of 20 minutes: 1,048 s for the landing of
+  `b229c1d` and 1,280 s for that of `899af49`, the CI runs of those
+  landings ([ci-1](runs/ci-1.rst)).
 - The testbench does not catch a drop in the clear cycle of DROPS that is
   left uncounted.
 - The testbench's rule against a word of the old lock on `m_axis` after
