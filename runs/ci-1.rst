@@ -72,3 +72,10 @@ The CI runs of the landings themselves, on the CI's own machine, took
 first landing within the 20-minute aim. With one run under the aim and
 the one before it 80 s over, the README lists CI time as close to its aim
 rather than as an open item.
+
+A sixth dry run, of commit ``b1249f4`` (document changes only since
+``b229c1d``), ran from a clean clone with an empty home folder on an
+otherwise idle machine, at ``nice -n 5``: ``.ci/run`` passed in 985 s
+(16.4 minutes). The function group (design, bench, coverage, and mutants
+2 of 2 items) and the flow group (constraints, exceptions, early run,
+scan trace and shift of 16 chains) both passed.

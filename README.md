@@ -70,7 +70,10 @@ lower the congestion estimate. Release 2.0 leaves the routability mode out
 of global placement (`flow/config.mk`), and CI no longer runs the
 patched-copy bench. A dry run of commit `9c53399` from a clean clone with an
 empty home then took 24 minutes (1,444 s) beside a detailed route, 13.3 of
-them in global placement ([ci-1](runs/ci-1.rst)).
+them in global placement. The CI run of the landing of `b229c1d` took
+1,048 s, and a dry run of commit `b1249f4` from a clean clone with an empty
+home, on an otherwise idle machine, passed in 985 s (16.4 minutes), both
+within the aim ([ci-1](runs/ci-1.rst)).
 
 `make signoff` builds the design from a clean checkout to GDS, repairs the
 routed database by `make eco` (variant `eco`, whose database the views,
@@ -151,9 +154,9 @@ Weaknesses that stay listed:
     design. In silicon those early loads would sample the held settings
     within a clk_mod cycle of their change, which RTL simulation does not
     model.
-- CI time is close to its aim of 20 minutes: 1,048 s for the landing of
-  `b229c1d` and 1,280 s for that of `899af49`, the CI runs of those
-  landings ([ci-1](runs/ci-1.rst)).
+- CI time is close to its aim of 20 minutes: 985 s in the dry run of
+  `b1249f4`, 1,048 s for the landing of `b229c1d` and 1,280 s for that of
+  `899af49` ([ci-1](runs/ci-1.rst)).
 - The testbench does not catch a drop in the clear cycle of DROPS that is
   left uncounted.
 - The testbench's rule against a word of the old lock on `m_axis` after
