@@ -6,13 +6,14 @@ PYTHON ?= python3
 CONFIG := signoff/lugworm_dec.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help lint reference cases bench function early ci occ-test four-state scan-shift clock-report clean \
+.PHONY: help lint reference cases bench function hb2-taps early ci occ-test four-state scan-shift clock-report clean \
 	clock-final bus-timing occ-final scan-final signoff ci-function ci-layout
 
 help:
-	@echo "make ci          what CI runs: lock, design, bench, mutants, flow to global placement, early check, floorplan check"
+	@echo "make ci          what CI runs: lock, design, bench, mutants, bench at every HB2 length, flow to global placement, early check, floorplan check"
 	@echo "make bench       testbench on the RTL through signoff"
 	@echo "make reference   self-test of the Python reference model"
+	@echo "make hb2-taps    testbench with the design built at every legal HB2_TAPS, 47 to 79"
 	@echo "make cases       regenerate tests/cases from the model"
 	@echo "make synth | floorplan | place | cts | route | finish   flow stages (build/flow)"
 	@echo "make views       hand-off views of the final database (build/views)"
@@ -45,6 +46,12 @@ bench:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# Testbench at every HB2 length, since sign-off builds the design at 47 taps only
+HB2_TAPS_JOBS ?= 3
+
+hb2-taps:
+	$(PYTHON) scripts/hb2_taps/run.py --jobs $(HB2_TAPS_JOBS) --make-jobs 2
 
 include flow/flow.mk
 include flow/eco.mk
@@ -113,7 +120,7 @@ signoff:
 		echo $$? > $(SIGNOFF_OUT)/full.status; } 2>&1 | tee $(SIGNOFF_OUT)/full.log | sed -u 's/^/[signoff] /' & \
 	failed=""; \
 	$(MAKE) -j2 views || failed="$$failed views"; \
-	for check in clock-final bus-timing occ-final scan-final four-state occ-test; do \
+	for check in clock-final bus-timing occ-final scan-final four-state occ-test hb2-taps; do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	wait; \
@@ -141,7 +148,7 @@ ci:
 	if [ $$status != 0 ]; then echo "CI: failed"; exit 1; fi
 	@echo "CI checks done"
 
-ci-function: reference function occ-test four-state
+ci-function: reference function occ-test four-state hb2-taps
 
 ci-layout: ci-flow early scan-shift
 

@@ -1014,6 +1014,10 @@ The project's own scripts cover what the testbench does not.
      - a pattern shifted through every chain of the scan-inserted netlist
    * - ``scripts/four_state``
      - four-state Icarus simulation, no control output unknown after reset
+   * - ``scripts/hb2_taps``
+     - every testbench run with the RTL built at each legal ``HB2_TAPS``
+       (47 to 79) against cases that the model generates for that length,
+       and the generated 47-tap cases equal to ``tests/cases/``
    * - ``scripts/clock_report.tcl``
      - insertion and skew per leg, every mode, both corners, after clock
        tree synthesis
@@ -1021,13 +1025,22 @@ The project's own scripts cover what the testbench does not.
      - utilization, keep-outs, pin sides and order, macro orientation,
        chains, routing layers
 
-``make signoff`` runs ``scripts/occ_pulse`` and ``scripts/four_state`` on
-the RTL, and ``scripts/occ_pulse``, ``scripts/scan_shift`` and
-``scripts/clock_report.tcl`` on the routed design. CI runs
-``scripts/scan_shift`` on the placed netlist and
-``scripts/check_floorplan.tcl`` on the placed database. All of them passed
-on route-4 (run record ``route-4``). The current layout's results are in the
-run record ``route-6``.
+``make signoff`` runs ``scripts/occ_pulse``, ``scripts/four_state`` and
+``scripts/hb2_taps`` on the RTL, and ``scripts/occ_pulse``,
+``scripts/scan_shift`` and ``scripts/clock_report.tcl`` on the routed
+design. CI runs ``scripts/hb2_taps`` on the RTL, ``scripts/scan_shift`` on
+the placed netlist and ``scripts/check_floorplan.tcl`` on the placed
+database. The current layout's results are in the run record ``route-6``,
+and those of ``scripts/hb2_taps`` in the run record ``taps-1``.
+
+Sign-off builds the design at 47 taps only, so its testbench, coverage and
+mutants see no other length. The halfband's layout of coefficient pairs
+depends on the length. An odd number of nonzero pairs (51, 59, 67 and 79
+taps) gives the last unit no first-cycle pair, which only
+``scripts/hb2_taps`` exercises. A failure of the script that is listed in
+the pending list under ``hb2-taps-TAPS-RUN``, with the run's exact failure
+lines in its reason, is reported as open and does not fail the script. A
+listed row that no run misses fails it.
 
 The installed ``signoff`` command, configured in ``signoff/``, is the
 project's sign-off.

@@ -19,24 +19,24 @@ LOCK = 10
 SIZE_LIMIT = 200 * 1024
 
 
-def write_case(name, sel, frame, taps, impulse_cycle=-1, centre_word=-1):
+def write_case(folder, name, sel, frame, taps, impulse_cycle=-1, centre_word=-1):
     model = lm.Lugworm(taps, cal_enable=False)
     result = model.run(sel, frame)
     words = lm.words_from_sel(sel)
 
     # Write stimulus, expected words and numbers
-    stim_path = os.path.join(CASES, name + ".stim")
+    stim_path = os.path.join(folder, name + ".stim")
     with open(stim_path, "w") as handle:
         for word, strobe in zip(words, frame):
             handle.write("%033x\n" % ((int(strobe) << 128) | word))
-    with open(os.path.join(CASES, name + ".words"), "w") as handle:
+    with open(os.path.join(folder, name + ".words"), "w") as handle:
         for word in result["words"]:
             handle.write("%016x\n" % word)
     meta = [len(sel), len(result["words"]), result["lock"], taps, impulse_cycle, centre_word]
-    with open(os.path.join(CASES, name + ".meta"), "w") as handle:
+    with open(os.path.join(folder, name + ".meta"), "w") as handle:
         handle.write("".join("%d\n" % value for value in meta))
 
-    size = max(os.path.getsize(os.path.join(CASES, name + suffix))
+    size = max(os.path.getsize(os.path.join(folder, name + suffix))
                for suffix in (".stim", ".words", ".meta"))
     print("%-9s %5d cycles, %4d words, lock at %d, largest file %d bytes"
           % (name, len(sel), len(result["words"]), result["lock"], size))
@@ -45,7 +45,7 @@ def write_case(name, sel, frame, taps, impulse_cycle=-1, centre_word=-1):
     return result
 
 
-def workload(taps):
+def workload(folder, taps):
     cycles = 4000
     modulator = lm.Modulator(seed=0x5EED)
     index = np.arange(cycles * lm.PHASES)[None, :]
@@ -53,10 +53,10 @@ def workload(taps):
     sel = modulator.run(level)[0].reshape(cycles, lm.PHASES, lm.ELEMENTS)
     frame = np.zeros(cycles, dtype=bool)
     frame[LOCK::12] = True
-    write_case("workload", sel, frame, taps)
+    write_case(folder, "workload", sel, frame, taps)
 
 
-def impulse(taps):
+def impulse(folder, taps):
     cycles = 800
     impulse_cycle = 600
     impulse_phase = 3
@@ -77,16 +77,17 @@ def impulse(taps):
                                        LOCK + 2 * centre + 1 - impulse_cycle))
     if response[centre] != response.max() or (response == response.max()).sum() != 1:
         raise SystemExit("FAIL: the impulse response has no single largest tap")
-    write_case("impulse", sel, frame, taps, impulse_cycle, centre // 4)
+    write_case(folder, "impulse", sel, frame, taps, impulse_cycle, centre // 4)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--taps", type=int, default=lm.HB2_TAPS)
+    parser.add_argument("--out", default=CASES, help="case folder (default tests/cases)")
     args = parser.parse_args()
-    os.makedirs(CASES, exist_ok=True)
-    workload(args.taps)
-    impulse(args.taps)
+    os.makedirs(args.out, exist_ok=True)
+    workload(args.out, args.taps)
+    impulse(args.out, args.taps)
     return 0
 
 
