@@ -148,7 +148,10 @@ ci:
 	if [ $$status != 0 ]; then echo "CI: failed"; exit 1; fi
 	@echo "CI checks done"
 
-ci-function: reference function occ-test four-state hb2-taps
+# Build the other HB2 lengths at low priority on four threads, so that
+# global placement beside them keeps its pace
+ci-function: reference function occ-test four-state
+	nice -n 10 $(MAKE) --no-print-directory hb2-taps HB2_TAPS_JOBS=2
 
 ci-layout: ci-flow early scan-shift
 

@@ -255,6 +255,14 @@ that the stage reached does not give.
      - \-
      - \-
      - \-
+   * - `taps-1 <taps-1.rst>`_
+     - testbench with the RTL built at every legal HB2 length (47 to 79 taps), and a fault that only odd pair counts show
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The picture shows ``route-5`` after detailed placement (``make place-image``): the delay-line macros along the south
 edge with the modulator pins between them, the FIFO macros and the correlator bank along the

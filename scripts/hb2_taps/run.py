@@ -240,7 +240,7 @@ def main():
     for key in stale:
         print("FAIL hb2_taps: tb/pending row %s, but that run has no such miss" % key)
     if failed or stale:
-        print("FAIL hb2_taps: %d of %d runs failed, %d rows of tb/pending stale" % (len(failed), len(results), len(stale)))
+        print("FAIL hb2_taps: %d of %d runs failed, stale rows in tb/pending: %d" % (len(failed), len(results), len(stale)))
         return 1
     if missed:
         print("OPEN hb2_taps: %d of %d runs passed, the rest are misses listed in tb/pending (%s)"

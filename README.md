@@ -54,6 +54,7 @@ otherwise.
 | Scan | 16 chains, each in one domain | 16 chains (15 of 540 or 541 flops, one of 633) shift through on the final netlist | `scripts/scan_shift` in `make signoff` at `5d06c89` |
 | No unknown control output after reset | four-state simulation | 15,594 checks, no X or Z | `scripts/four_state` in `make signoff` at `5d06c89` |
 | Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30; control 20 of 20 | whole sign-off run (`make signoff`, `5d06c89`) |
+| Testbench at every legal `HB2_TAPS` | every run at 47, 51, ..., 79 taps on the RTL | 88 of 90; two listed misses (51 taps calibration, 79 taps workload) | `make hb2-taps` at `5ad83c1` ([taps-1](runs/taps-1.rst)) |
 | Coverage | 90% of lines and branches | lines 99.76%, branches 99.23% | whole sign-off run (`make signoff`, `5d06c89`) |
 
 ## Using it
@@ -62,8 +63,9 @@ CI runs the test command through `.ci/run`:
 
     make ci
 
-It runs the function checks on the RTL beside the flow through global
-placement, its checks, `signoff run --early` and the scan shift. CI aims at
+It runs the function checks on the RTL and `make hb2-taps`, the testbench
+with the design built at every legal `HB2_TAPS`, beside the flow through
+global placement, its checks, `signoff run --early` and the scan shift. CI aims at
 20 minutes. An idle dry run of commit `045c3d8` took 29 minutes, 20 of them
 in global placement, most of that in routability iterations that did not
 lower the congestion estimate. Release 2.0 leaves the routability mode out
@@ -125,13 +127,29 @@ but its recipe was checked with `make -n` and its export step was run alone.
 
 ## Open items
 
-The pending list, `tb/pending`, holds one row.
+The pending list, `tb/pending`, holds three rows.
 
 - `drc-extra-decks`. The kit's extra decks extra0 and extra4 did not end on
   `route-1` (more than 2 hours) or `route-2` (4 hours). On `route-4`'s GDS
   extra0 ended clean after 4 h 53 min and extra4 had not ended after 5 h 57
   min ([drc-1](runs/drc-1.rst)), so the whole run sets `[decks] extra_rules =
   false`. The extra decks were not run on `route-5`'s or `route-6`'s GDS.
+- `hb2-taps-51-calibration`. With the design built at 51 taps, the first
+  calibration step of element 6 is 0.375 of its target, and the testbench
+  holds every element's first step to 0.4 to 1.0. That band is the one
+  that the design review sets for the fitted window gain, which is 0.598 to
+  0.855 at 51 taps, while the model spreads single elements over 0.359 to
+  1.227 (Calibration and filter arithmetic, Window gain and the
+  normalisation shift). The run's other checks pass ([taps-1](runs/taps-1.rst)).
+- `hb2-taps-79-workload`. With the design built at 79 taps, the centre word
+  of the impulse reaches `m_axis_tdata` 73 cycles after the capturing edge,
+  and the testbench bounds that delay by 72 cycles. The specification's
+  limit of 72 cycles is the FIFO write's, which comes after 64, and every
+  word matches the model ([taps-1](runs/taps-1.rst)).
+
+`scripts/hb2_taps` reports a failure listed in `tb/pending` under
+`hb2-taps-TAPS-RUN`, with the run's exact failure lines in its reason, as
+open rather than failed, and fails on a row that no run misses.
 
 Weaknesses that stay listed:
 
@@ -154,6 +172,11 @@ Weaknesses that stay listed:
     design. In silicon those early loads would sample the held settings
     within a clk_mod cycle of their change, which RTL simulation does not
     model.
+- Sign-off's testbench, coverage and mutants see the design at 47 taps
+  only. `make hb2-taps` runs the testbench at the other lengths on the RTL,
+  without coverage, mutants or a netlist. A fault in the halfband's pair
+  choice for an odd number of coefficient pairs (51, 59, 67 and 79 taps)
+  passes sign-off and fails 36 of 40 of those runs ([taps-1](runs/taps-1.rst)).
 - CI time is close to its aim of 20 minutes: 985 s in the dry run of
   `b1249f4`, 1,048 s for the landing of `b229c1d` and 1,280 s for that of
   `899af49` ([ci-1](runs/ci-1.rst)).
