@@ -79,3 +79,38 @@ otherwise idle machine, at ``nice -n 5``: ``.ci/run`` passed in 985 s
 (16.4 minutes). The function group (design, bench, coverage, and mutants
 2 of 2 items) and the flow group (constraints, exceptions, early run,
 scan trace and shift of 16 chains) both passed.
+
+The CI run of the landing of ``d55f266`` took 1,056 s. Three more dry runs
+from clean clones with an empty home folder, one after the other on a new
+machine with nothing else running, measure what ``make hb2-taps`` adds to
+the function group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Function group
+     - Result
+     - Global placement
+     - Function group ends
+   * - ``d55f266``
+     - without ``make hb2-taps``
+     - passed in 1,353 s
+     - 13.3 min
+     - 308 s
+   * - ``5ad83c1``
+     - nine lengths, three side by side, two compiler jobs each
+     - passed in 1,453 s
+     - 15.0 min
+     - 729 s
+   * - ``838c8f9``
+     - nine lengths at ``nice -n 10``, two side by side
+     - passed in 1,399 s
+     - 13.5 min
+     - 939 s
+
+This machine is slower than the one of the earlier dry runs: the flow group
+of ``d55f266`` alone takes 1,353 s here. The function group still ends long
+before the flow group, and at low priority the builds add 46 s to CI. At
+the landing's 1,056 s that would give about 1,100 s, within the 20-minute
+aim, but no landing with ``make hb2-taps`` has been timed yet.

@@ -42,6 +42,9 @@ Throughput and latency section states. The script ends::
 
     OPEN hb2_taps: 88 of 90 runs passed, the rest are misses listed in tb/pending (hb2-taps-51-calibration, hb2-taps-79-workload)
 
+The CI dry runs of ``5ad83c1`` and ``838c8f9`` (record ``ci-1``) ended the
+same way, with the same two misses.
+
 The two misses are checks of the testbench that go beyond the
 specification, and each stands in the pending list with its figure.
 

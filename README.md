@@ -75,7 +75,9 @@ empty home then took 24 minutes (1,444 s) beside a detailed route, 13.3 of
 them in global placement. The CI run of the landing of `b229c1d` took
 1,048 s, and a dry run of commit `b1249f4` from a clean clone with an empty
 home, on an otherwise idle machine, passed in 985 s (16.4 minutes), both
-within the aim ([ci-1](runs/ci-1.rst)).
+within the aim ([ci-1](runs/ci-1.rst)). `make hb2-taps` runs at low priority on four threads
+and added 46 s to a dry run on a slower machine, 1,399 s for commit
+`838c8f9` against 1,353 s for `d55f266` there.
 
 `make signoff` builds the design from a clean checkout to GDS, repairs the
 routed database by `make eco` (variant `eco`, whose database the views,
@@ -175,11 +177,13 @@ Weaknesses that stay listed:
 - Sign-off's testbench, coverage and mutants see the design at 47 taps
   only. `make hb2-taps` runs the testbench at the other lengths on the RTL,
   without coverage, mutants or a netlist. A fault in the halfband's pair
-  choice for an odd number of coefficient pairs (51, 59, 67 and 79 taps)
-  passes sign-off and fails 36 of 40 of those runs ([taps-1](runs/taps-1.rst)).
-- CI time is close to its aim of 20 minutes: 985 s in the dry run of
-  `b1249f4`, 1,048 s for the landing of `b229c1d` and 1,280 s for that of
-  `899af49` ([ci-1](runs/ci-1.rst)).
+  choice for an odd number of coefficient pairs changes nothing at 47 taps,
+  so no check at that length can see it. At 51, 59, 67 and 79 taps it fails
+  36 of 40 runs of `make hb2-taps` ([taps-1](runs/taps-1.rst)).
+- CI time is close to its aim of 20 minutes: 1,056 s for the landing of
+  `d55f266`, 1,048 s for that of `b229c1d` and 1,280 s for that of
+  `899af49`. On a slower machine the dry runs of `d55f266` and `838c8f9`
+  (with `make hb2-taps`) took 1,353 s and 1,399 s ([ci-1](runs/ci-1.rst)).
 - The testbench does not catch a drop in the clear cycle of DROPS that is
   left uncounted.
 - The testbench's rule against a word of the old lock on `m_axis` after
