@@ -23,7 +23,9 @@ kept, ended SIGNOFF PASS with 29 checks passed in func, shift and capture at
 the slow and fast corners, and every project script passed. Power is
 70.85 mW on the workload against 119.0 mW in release 1.2. Figures below are
 from that run ([route-6](runs/route-6.rst)) unless the Run column says
-otherwise.
+otherwise. `make hb2-taps`, added after that run, builds the RTL at every
+legal `HB2_TAPS`; at commit `5ad83c1` it passed 88 of 90 runs, and its two
+misses are open items ([taps-1](runs/taps-1.rst)).
 
 ![Routed layout](runs/routed.png)
 
